@@ -96,3 +96,9 @@ macro_mw = { sky130_sram_1kbyte_1rw1r_8x1024_8 = 4.0, sky130_sram_2kbyte_1rw1r_3
 [[goal]]
 figure = "bench_bins_per_cycle"
 min    = 1.5
+
+# outline at 45% starting utilization of the frozen netlist, 3:2
+# (2,925.1 x 1,958.4 um); it stays fixed from here on
+[[goal]]
+figure = "die_area_um2"
+max    = 5730000
