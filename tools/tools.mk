@@ -54,6 +54,10 @@ equivalence = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) tools/eqcheck.sh $(1
 # an unknown control output
 four_state = SIM_EXE=$(SIM_EXE) tools/four_state.sh $(1)
 
+# $(call reset_random,WORK_DIR,RUNS): bench runs from a random two-state
+# start of the design, RUNS short or full
+reset_random = SIM_EXE=$(SIM_EXE) tools/reset_random.sh $(1) $(2)
+
 # gate-level runs with the kit's cell models, for scripts that take the
 # command in GATE_SIM
 GATE_SIM = env SIM_EXE=$(SIM_EXE) tools/gate_sim.sh
