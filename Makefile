@@ -30,7 +30,7 @@ FLOORPLAN_DEF := $(BUILD)/$(TOP)_floorplan.def
 GLOBAL_DEF    := $(BUILD)/$(TOP)_global.def
 PLACED_DEF    := $(BUILD)/$(TOP)_placed.def
 
-FLOORPLAN_HOOKS := $(CONFIG) flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
+FLOORPLAN_HOOKS := $(CONFIG) flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 PLACE_HOOKS     := flow/scan_stitch.tcl flow/place.tcl
 
 # The flow's own synthesis step is held back: the netlist comes from the

@@ -840,29 +840,31 @@ on them, for the SRAM figure to hold.
 6.1 Outline
 -----------
 
-The block is one flat level in a 3:2 outline. The core is sized so that every
-instance fills 45% of it when the floorplan is made, with flops counted at the
-size of their scan twins and with the well taps and the eight SRAMs included.
-The outline is computed again from each new netlist, and the floorplan check
-holds the result between 43% and 47%. The areas of the netlist of the first
-placement in run 002 are listed in the following table.
+The block is one flat level in a fixed 3:2 outline. The die measures
+2,925.14 x 1,958.40 um (5,728,594 um2), and the core lies 10.12 um inside it
+left and right and 10.88 um below and above, on the 0.46 um site and the
+2.72 um row. The outline was sized on the frozen netlist so that every
+instance filled 45% of the core when the floorplan was made, with flops
+counted at the size of their scan twins and with the well taps and the eight
+SRAMs included. The areas of that netlist are listed in the following table.
 
 =============================== ============= ======================================
 Item                            Area (um2)    Count
 =============================== ============= ======================================
-Standard cells, flops as scan   545,625       41,263 cells, 10,752 of them flops
-Well taps                       60,118        48,048 cells of 1.25 um2
+Standard cells, flops as scan   546,806       10,735 flops among them
+Well taps                       58,113        one cell for every 28 um of row
+                                              outside the macro halos
 SRAMs                           1,926,125     8 macros (6.2)
-Total                           2,531,868
-Core                            5,623,964     2,903.98 x 1,936.64 um, 45.0% used
+Total                           2,531,044
+Core                            5,625,749     2,904.90 x 1,936.64 um, 45.0% used
 =============================== ============= ======================================
 
 The core width is W = sqrt(1.5 A) and its height H = W / 1.5, for a core area
-A of the total over 0.45, rounded up to the 0.46 um site and the 2.72 um row.
-Taps are counted ahead of placement as one cell for every 28 um of row outside
-the macro halos, which is the tap distance of 14 um with alternate rows
-staggered. The die adds 10.12 um left and right and 10.88 um below and above
-the core, and measures 2,924.22 x 1,958.40 um.
+A of the total over 0.45, rounded up to the site and the row. The flow takes
+the die and core as fixed settings from here on, so a later netlist or an ECO
+shows as a change of utilization and not as a new die. The floorplan check
+fails on any other die, on a die area over the 5,730,000 um2 of the limits,
+and on a utilization at the floorplan outside 43% to 47%.
 
 6.2 Macros
 ----------

@@ -34,12 +34,12 @@ export FAST_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITION
 # Floorplan
 # ===========================================================================
 
-# Outline from the netlist: 45% of the core holds every instance, with
-# scan flops, taps and macros counted, in a 3:2 outline.
-export LYSSA_UTILIZATION = 0.45
-export LYSSA_ASPECT      = 1.5
-export LYSSA_CORE_SPACE  = 10.0
-export PRE_FLOORPLAN_TCL = $(FLOW_HOOKS)/outline.tcl
+# Fixed 3:2 outline, sized at 45% starting utilization of the frozen
+# netlist with scan flops, taps and macros counted (run 006). The core sits
+# 10 um inside the die, on the site and row grid. A later change shows as
+# utilization, not as a new die.
+export DIE_AREA  = 0 0 2925.14 1958.40
+export CORE_AREA = 10.12 10.88 2915.02 1947.52
 
 # scan flops in place of plain ones
 export POST_FLOORPLAN_TCL = $(FLOW_HOOKS)/scan_swap.tcl

@@ -18,6 +18,9 @@ if {$stage ni {floorplan global placed}} {
 # Targets
 # ===========================================================================
 
+set die_width        2925.14
+set die_height       1958.40
+set die_area_goal    5730000.0
 set utilization      0.45
 set utilization_band 0.02
 set aspect           1.5
@@ -66,8 +69,7 @@ proc setting {name} {
   dict get $settings $name
 }
 
-if {[setting LYSSA_UTILIZATION] != $utilization} { fail "LYSSA_UTILIZATION is [setting LYSSA_UTILIZATION], not $utilization" }
-if {[setting LYSSA_ASPECT] != $aspect}           { fail "LYSSA_ASPECT is [setting LYSSA_ASPECT], not $aspect" }
+if {[setting DIE_AREA] ne "0 0 $die_width $die_height"} { fail "DIE_AREA is '[setting DIE_AREA]', not the fixed outline" }
 if {[setting LYSSA_CHANNEL] < $least_channel}    { fail "LYSSA_CHANNEL is under $least_channel um" }
 if {[setting LYSSA_HALO] < $least_halo}          { fail "LYSSA_HALO is under $least_halo um" }
 if {[setting LYSSA_SCAN_CHAINS] != [llength $chain_clocks]} { fail "LYSSA_SCAN_CHAINS is not [llength $chain_clocks]" }
@@ -101,6 +103,16 @@ lassign [box_um $core] core_x0 core_y0 core_x1 core_y1
 lassign [box_um $die] die_x0 die_y0 die_x1 die_y1
 set core_w [expr {$core_x1 - $core_x0}]
 set core_h [expr {$core_y1 - $core_y0}]
+
+set die_w [expr {$die_x1 - $die_x0}]
+set die_h [expr {$die_y1 - $die_y0}]
+if {abs($die_w - $die_width) > 0.005 || abs($die_h - $die_height) > 0.005} {
+  fail [format "die is %.2f x %.2f um, not the fixed %.2f x %.2f" $die_w $die_h $die_width $die_height]
+} elseif {$die_w * $die_h > $die_area_goal} {
+  fail [format "die area %.0f um2 is over %.0f" [expr {$die_w * $die_h}] $die_area_goal]
+} else {
+  pass [format "die %.2f x %.2f um, %.0f um2, the fixed outline" $die_w $die_h [expr {$die_w * $die_h}]]
+}
 
 set ratio [expr {$core_w / $core_h}]
 if {abs($ratio - $aspect) > $aspect_band} {
