@@ -128,7 +128,7 @@ $(BUILD)/reports/place_timing.rpt: $(PLACED_DEF) scripts/report_timing.tcl $(FUN
 # ===========================================================================
 
 CTS_HOOKS   := flow/cts_trunk.tcl flow/cts_repair.tcl flow/place.tcl
-ROUTE_HOOKS := flow/route.tcl flow/antennas.tcl
+ROUTE_HOOKS := flow/route.tcl flow/antennas.tcl flow/trunk_repair.tcl scripts/check_trunk.py scripts/nets_near.py
 
 CTS_DEF   := $(BUILD)/$(TOP)_cts.def
 FINAL_DEF := $(BUILD)/$(TOP)_final.def

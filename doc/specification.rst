@@ -1068,17 +1068,51 @@ Tap         Place (um)                Sinks     Branch point
 gated       1,745.5, 1,423.9          460 gates first spine stage
 =========== ========================= ========= ===================================
 
-The trunk nets carry a non-default rule of twice the least width and twice
-the least spacing on met3 and met4 (0.60 um and 0.60 um), the clock layers of
-section 6.3, and are held against later repair. A net of the trunk never
-takes its driver's name, because parasitic files write a net's nodes as
-NAME:N, which readers take for a pin of the instance NAME.
+``axil_clk`` enters 4.6 um west of ``clk`` and has a trunk of its own, which
+runs to the register block's 183 flops in the north of the east half. Its
+stages are listed in the following table.
+
+=============== ======================================================= ==========
+Stage           Place                                                   Count
+=============== ======================================================= ==========
+root            top row, under the pin, beside the clk root             1
+stages          from a lane 100 um below the core edge, x first, at     2
+                equal steps to the tap (2,653.3 and 2,411.3 um east)
+tap             at the flop nearest the flops' centre (2,202.0, 1,812.9 1
+                um)
+balance         clkbuf_8 ahead of the tap, by the stage that feeds it   7
+=============== ======================================================= ==========
+
+The trunk of ``axil_clk`` is its pin net, the nets of the root and of the two
+stages, and the balance chain ahead of the tap. The tap is the third
+inverter after the pin, so the nets of the first two buffer levels are trunk
+nets, as the rule asks; the tree builder works below the tap. The pin net
+drops straight to the root on met2, because a root placed 20 um lower led the
+router to climb to met4 through a 0.69 um piece of met3 at the pin's own
+width.
+
+The trunk nets of both clocks carry a non-default rule of twice the least
+width and twice the least spacing on met3 and met4 (0.60 um and 0.60 um), the
+clock layers of section 6.3, and are held against later repair. A net of the
+trunk never takes its driver's name, because parasitic files write a net's
+nodes as NAME:N, which readers take for a pin of the instance NAME.
+
+After detailed routing, a repair step in the flow checks the trunk and routes
+any net that is off its rule again, together with every net that has wire
+within 20 um of the faulty segment, for at most five rounds. The router can
+leave a trunk net off its rule where the wide wire meets the grid's via
+columns under a met4 strap in crowded logic: in the layout of section 7.5 it
+reached the input of the first-level stage of cluster 1 by 17.3 um of met1,
+starting 2 um short of the strap at x = 1,363.9 um, and jogged the gated
+cluster's net through met2 with 0.08 um of met3 at the default width beside
+the strap at x = 1,815.2 um. Routing only the trunk net again gave the same
+or a longer detour. Two rounds cleared both.
 
 7.3 Tree below the taps
 -----------------------
 
 The tree builder works on the five tap nets, on the 460 gate outputs and on
-``axil_clk``, with a bound on skew and a slew aim of 0.2 ns at the slow
+the tap net of ``axil_clk``, with a bound on skew and a slew aim of 0.2 ns at the slow
 corner, which keeps the typical corner under the 150 ps of sign-off. A gate
 left to drive its eight flops alone gave them up to 350 ps of slew at the
 typical corner (run 004). After the tree, the clusters' mean arrivals at the
@@ -1088,7 +1122,7 @@ the means, with the fewest buffers among equal spreads: padding each cluster
 to within half a buffer of the latest one alone could make a padded cluster
 the new latest, and left 0.726 ns of skew at the density of section 6.6.
 ``axil_clk`` is then brought to the flop-weighted mean arrival of ``clk`` by
-buffers after its pin. The buffers of run 006 are listed in the following
+buffers ahead of its tap. The buffers of run 009 are listed in the following
 table.
 
 =============== ===================== =========== ============================
@@ -1097,7 +1131,7 @@ Place           Cell                  Count       Delay added, slow (ns)
 tap 0           clkbuf_8              1           0.299
 tap 1           clkbuf_8              1           0.324
 tap 2           clkbuf_8              1           0.309
-axil_clk        clkbuf_8              10          2.179
+axil_clk tap    clkbuf_8              7           1.729
 =============== ===================== =========== ============================
 
 7.4 Repair

@@ -117,4 +117,5 @@ export HOLD_SLACK_MARGIN      = 0.15
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_HOOKS)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/antennas.tcl
 export SKIP_ANTENNA_REPAIR   = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_HOOKS)/trunk_repair.tcl
 export LYSSA_DIODE           = sky130_fd_sc_hd__diode_2

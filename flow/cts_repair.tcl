@@ -2,7 +2,7 @@
 # cts_repair.tcl: SRAM clocks, tree balance and timing repair
 # ---------------------------------------------------------------------------
 
-global lyssa_sram_clocks lyssa_trunk lyssa_taps
+global lyssa_sram_clocks lyssa_trunk lyssa_taps lyssa_register_tap
 
 set block [ord::get_db_block]
 
@@ -260,14 +260,16 @@ foreach tap [dict keys $means] {
 }
 set clk_mean [expr {$sum / $total}]
 
-# Then axil_clk, whose 183 flops it reaches far sooner, to the mean of clk.
+# Then axil_clk, whose 183 flops it reaches far sooner, to the mean of clk,
+# with buffers ahead of its tap by the stage that feeds it.
 set register_net [[$block findBTerm axil_clk] getNet]
 set register_mean [mean_arrival [flop_pins $register_net] axil_clk]
 puts [format "cts_repair: axil_clk mean arrival %.3f ns, clk %.3f ns" $register_mean $clk_mean]
 if {$clk_mean - $register_mean > $step / 2} {
-  set root [lindex [$register_net getITerms] 0]
-  lassign [box_centre [[$root getInst] getBBox]] x y
-  pad [[$root getInst] getName] [[$root getMTerm] getName] axil_clk [expr {$clk_mean - $register_mean}] $x [expr {$y + 6.0}]
+  set driver [driver_of [$block findNet $lyssa_register_tap]]
+  set feed [driver_of [[$driver findITerm A] getNet]]
+  lassign [box_centre [$feed getBBox]] x y
+  pad [$driver getName] A axil_clk [expr {$clk_mean - $register_mean}] $x [expr {$y + 6.0}]
 }
 
 # ===========================================================================

@@ -4,7 +4,7 @@
 
 # Hooks run inside a procedure: what the procedures below and the tree's
 # second hook share is global.
-global lyssa_sram_clocks lyssa_trunk lyssa_taps trunk_cells inverter reach split
+global lyssa_sram_clocks lyssa_trunk lyssa_taps lyssa_register_tap trunk_cells inverter reach split
 
 source $::env(LYSSA_ROOT)/flow/place.tcl
 
@@ -156,15 +156,16 @@ proc add_stage {name x y input} {
 }
 
 # Stages at equal steps along the way, x first, the last one at the end; an
-# odd or even count as asked. Returns the output net of each stage.
-proc run_to {net from to prefix parity} {
+# odd or even count as asked, and at least the count given. Returns the
+# output net of each stage.
+proc run_to {net from to prefix parity {least 1}} {
   global reach
   lassign $from x0 y0
   lassign $to x1 y1
   set dx [expr {$x1 - $x0}]
   set dy [expr {$y1 - $y0}]
   set length [expr {abs($dx) + abs($dy)}]
-  set stages [expr {max(1, int(ceil($length / $reach)))}]
+  set stages [expr {max($least, int(ceil($length / $reach)))}]
   if {$stages % 2 != $parity} { incr stages }
   set nets {}
   for {set i 1} {$i <= $stages} {incr i} {
@@ -231,6 +232,46 @@ if {[llength $gates] > 0} {
   set branch [lindex $spine 0]
   add_tap gated [lindex $branch 0] [lrange $branch 1 2] $at $gates
 }
+# ===========================================================================
+# Register clock trunk
+# ===========================================================================
+
+# axil_clk enters beside clk and reaches the register block's flops far to
+# the west. Its trunk takes the same rule: a root under the pin, then at
+# least three stages along the lane to a tap at the flop nearest their
+# centre, so that the pin net and the nets of the first two buffer levels
+# are all trunk. The tree builder works below the tap.
+set register_pin  [$block findBTerm axil_clk]
+set register_net  [$register_pin getNet]
+set register_sinks {}
+foreach iterm [$register_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  lappend register_sinks [list $iterm {*}[centre [$iterm getInst]]]
+}
+set pin_box [[lindex [$register_pin getBPins] 0] getBBox]
+# The root stands in the top row centred under the pin, beside the clk root,
+# so that the pin net drops straight to it on met2: placed 20 um lower, the
+# router took that net up to met4 through a short met3 piece at the pin's
+# own width.
+set register_root [list [expr {[um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] - [um [$inverter getWidth]] / 2}] \
+  [expr {$core_y1 - 2.0}]]
+set register_centre [mean_point [lmap sink $register_sinks { lrange $sink 1 2 }]]
+set register_at [lrange [lindex $register_sinks \
+  [nearest {*}$register_centre [lmap sink $register_sinks { lrange $sink 1 2 }]]] 1 2]
+
+lappend lyssa_trunk [$register_net getName]
+set register_root_net [add_stage axil_trunk_root {*}$register_root $register_net]
+# a lane of its own, 50 um south of the clk spine's
+set register_lane [list [lindex $register_root 0] [expr {[lindex $register_root 1] - 100.0}]]
+set register_tap_net [lindex [run_to $register_root_net $register_lane $register_at axil_tap 1 3] end 0]
+set lyssa_trunk [lrange $lyssa_trunk 0 end-1]
+foreach sink $register_sinks {
+  set iterm [lindex $sink 0]
+  $iterm disconnect
+  $iterm connect $register_tap_net
+}
+set lyssa_register_tap [$register_tap_net getName]
+puts [format "cts_trunk: axil_clk tap at %7.1f %7.1f, %d sinks" {*}$register_at [llength $register_sinks]]
 global_connect
 
 # twice the width and spacing on the trunk's layers
@@ -256,13 +297,11 @@ foreach sink $gates {
   set net [[[[lindex $sink 0] getInst] findITerm GCLK] getNet]
   if {$net ne "NULL"} { lappend gated_nets [$net getName] }
 }
-set register_net [[[$block findBTerm axil_clk] getNet] getName]
-
 # Options of the tool's own, such as a bound on skew, come from the make
 # include of the tools.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-  -clk_nets [concat $lyssa_taps $gated_nets $register_net]]
+  -clk_nets [concat $lyssa_taps $gated_nets $lyssa_register_tap]]
 if {[info exists ::env(LYSSA_TREE_OPTIONS)]} {
   lappend ::env(CTS_ARGS) {*}$::env(LYSSA_TREE_OPTIONS)
 }
-puts "cts_trunk: taps $lyssa_taps, [llength $gated_nets] gated nets, trunk nets $lyssa_trunk"
+puts "cts_trunk: taps $lyssa_taps $lyssa_register_tap, [llength $gated_nets] gated nets, trunk nets $lyssa_trunk"

@@ -3,14 +3,19 @@
 # check_trunk.py: layers and widths of the clock trunk
 # ---------------------------------------------------------------------------
 #
-# check_trunk.py FINAL.def [--tech TECH.lef] [--pin clk]
+# check_trunk.py FINAL.def [--tech TECH.lef] [--pin clk --pin axil_clk]
+#                [--off FILE]
 #
-# The trunk is every net from the clock pin through repeaters up to the
-# inputs of the taps (clk_tap_N, clk_tap_gated). Each of its wire segments
-# is listed with its layer and width. A segment is off the rule when it
-# lies on met3 or met4 under twice the layer's least width, or on another
-# layer for longer than a pin access. Exits 1 on any such segment, on a
-# trunk rule under twice the least spacing, or when no trunk is found.
+# A clock's trunk is every net from its pin through repeaters up to the
+# inputs of its taps (clk_tap_N and clk_tap_gated for clk, axil_tap for
+# axil_clk). Each of its wire segments is listed with its layer and width.
+# A segment is off the rule when it lies on met3 or met4 under twice the
+# layer's least width, or on another layer for longer than a pin access.
+# Exits 1 on any such segment, on a trunk rule under twice the least
+# spacing, on a tap fewer than two buffer levels from the pin, or when no
+# trunk is found for a pin. With --off, each segment off the rule is also
+# written to FILE as 'net x0 y0 x1 y1' in um, for the trunk repair after
+# detailed routing.
 
 import argparse
 import os
@@ -19,7 +24,8 @@ import sys
 
 TRUNK_LAYERS = ("met3", "met4")
 ACCESS_UM = 15.0
-TAP = re.compile(r"^clk_tap_(\d+|gated)$")
+TAP = re.compile(r"^(clk_tap_(\d+|gated)|axil_tap)$")
+LEAST_LEVELS = 2
 REPEATER = re.compile(r"__\w*(buf|inv)\w*_\d+$")
 
 
@@ -92,7 +98,7 @@ def parse_def(path):
 
 
 def segments(words, units):
-    """Wire segments (layer, taper, length in um) of a net's routing."""
+    """Wire segments (layer, taper, length and ends in um) of a net's routing."""
     found = []
     if "ROUTED" not in words:
         return found
@@ -127,7 +133,7 @@ def segments(words, units):
         for (x0, y0), (x1, y1) in zip(points, points[1:]):
             length = (abs(x1 - x0) + abs(y1 - y0)) / units
             if length > 0:
-                found.append((layer, taper, length))
+                found.append((layer, taper, length, (x0 / units, y0 / units, x1 / units, y1 / units)))
     return found
 
 
@@ -141,9 +147,9 @@ def trunk_nets(pin, masters, nets):
     if start is None:
         return [], [], [f"no net on the pin {pin}"]
     trunk, taps, problems = [], [], []
-    queue = [start]
+    queue = [(start, 0)]
     while queue:
-        name = queue.pop(0)
+        name, level = queue.pop(0)
         if name in trunk:
             continue
         trunk.append(name)
@@ -152,13 +158,15 @@ def trunk_nets(pin, masters, nets):
                 continue
             if TAP.match(inst):
                 taps.append(inst)
+                if level < LEAST_LEVELS:
+                    problems.append(f"{inst} is fed {level} buffer levels from the pin, under {LEAST_LEVELS}")
                 continue
             if not REPEATER.search(masters.get(inst, "")):
                 problems.append(f"{name} reaches {inst} ({masters.get(inst, '?')}) before a tap")
                 continue
             for out in ("X", "Y"):
                 if (inst, out) in net_of:
-                    queue.append(net_of[(inst, out)])
+                    queue.append((net_of[(inst, out)], level + 1))
     return trunk, taps, problems
 
 
@@ -167,16 +175,31 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--tech", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                        "platforms/sky130hd/lef/sky130_fd_sc_hd.tlef"))
-    parser.add_argument("--pin", default="clk")
+    parser.add_argument("--pin", action="append", help="clock pin, once for each (default clk and axil_clk)")
+    parser.add_argument("--off", help="file for the segments off the rule")
     args = parser.parse_args()
 
     rules = tech_rules(args.tech)
     units, ndrs, masters, nets = parse_def(args.def_file)
-    trunk, taps, problems = trunk_nets(args.pin, masters, nets)
+    failed = False
+    off = []
+    for pin in args.pin or ["clk", "axil_clk"]:
+        failed |= check_pin(pin, rules, ndrs, masters, nets, off)
+    if args.off:
+        with open(args.off, "w") as listing:
+            for name, (x0, y0, x1, y1) in off:
+                listing.write(f"{name} {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}\n")
+    print("check_trunk: FAIL" if failed else "check_trunk: pass")
+    return 1 if failed else 0
+
+
+def check_pin(pin, rules, ndrs, masters, nets, off):
+    """Lists one clock's trunk; returns whether any of it is off the rule."""
+    trunk, taps, problems = trunk_nets(pin, masters, nets)
     if not taps:
         problems.append("the trunk reaches no tap")
 
-    print(f"{'net':<24} {'layer':<6} {'width':>6} {'um':>9}  rule")
+    print(f"{'net':<28} {'layer':<6} {'width':>6} {'um':>9}  rule")
     for name in trunk:
         net = nets[name]
         ndr = ndrs.get(net["rule"], {}) if net["rule"] else {}
@@ -186,7 +209,7 @@ def main():
             spacing = ndr.get(layer, {}).get("spacing", 0.0)
             if net["rule"] and spacing < 2 * rules[layer]["spacing"] - 1e-6:
                 problems.append(f"{name}: rule {net['rule']} spaces {layer} {spacing:.3f} um apart, under twice {rules[layer]['spacing']:.3f}")
-        for layer, taper, length in net["segments"]:
+        for layer, taper, length, ends in net["segments"]:
             least = rules[layer]["width"]
             if taper == "default" or not net["rule"]:
                 width = least
@@ -198,18 +221,17 @@ def main():
                 verdict = "ok" if width >= 2 * least - 1e-6 else f"off: under twice {least:.3f} um"
             else:
                 verdict = "access" if length <= ACCESS_UM else f"off: {layer} past a pin access"
-            print(f"{name:<24} {layer:<6} {width:>6.3f} {length:>9.2f}  {verdict}")
+            print(f"{name:<28} {layer:<6} {width:>6.3f} {length:>9.2f}  {verdict}")
             if verdict.startswith("off"):
+                off.append((name, ends))
                 problems.append(f"{name}: {length:.2f} um on {layer} at {width:.3f} um wide, {verdict[5:]}")
 
-    print(f"check_trunk: {len(trunk)} nets to {len(taps)} taps ({', '.join(sorted(taps))})")
+    print(f"check_trunk: {pin}: {len(trunk)} nets to {len(taps)} taps ({', '.join(sorted(taps))}), "
+          f"{len(problems)} off the rule")
     for problem in problems:
-        print(f"FAIL  {problem}")
-    if problems:
-        print("check_trunk: FAIL")
-        return 1
-    print("check_trunk: pass")
-    return 0
+        print(f"FAIL  {pin}: {problem}")
+    print()
+    return bool(problems)
 
 
 if __name__ == "__main__":
