@@ -258,11 +258,28 @@ $(GLOBAL_NETLIST): $(RESULTS)/3_3_place_gp.odb
 equivalence-placed: $(GLOBAL_NETLIST) $(NETLIST)
 	EQUIV_SCAN=1 $(call equivalence,$(BUILD)/equivalence_placed,$(GLOBAL_NETLIST),$(SYNTH)/stages,$(TOP),$(RTL_FILES))
 
-.PHONY: four-state scan-shift
+# The routed, scan-inserted netlist that the hand-off target writes, with
+# its tree, balance, hold and repair buffers and diodes, proved against the
+# RTL with scan held off. ROUTED_NETLIST names another copy to prove.
+ROUTED_NETLIST ?= $(HANDOFF)/$(TOP).v
+
+.PHONY: equivalence-routed
+equivalence-routed: $(NETLIST)
+	test -s $(ROUTED_NETLIST)
+	EQUIV_SCAN=1 $(call equivalence,$(BUILD)/equivalence_routed,$(ROUTED_NETLIST),$(SYNTH)/stages,$(TOP),$(RTL_FILES))
+
+.PHONY: four-state reset-random scan-shift
 
 # Bench runs in four states, failing on an unknown control output
 four-state:
 	$(call four_state,build/fourstate)
+
+# Bench runs from a random start state, each reset alone and both together:
+# RESET_RUNS=short in CI, RESET_RUNS=full for every seed
+RESET_RUNS ?= short
+
+reset-random:
+	$(call reset_random,build/reset_random,$(RESET_RUNS))
 
 # Every scan chain of a layout's netlist shifted through, against the
 # lengths that the stitching step reports: the placed layout in CI, the
@@ -286,7 +303,7 @@ SIGNOFF_ARGS ?=
 signoff: gds
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for target in check-floorplan check-trunk clock-report derated-timing four-state; do \
+	for target in check-floorplan check-trunk clock-report derated-timing handoff equivalence-routed four-state; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(FINAL_DEF) || status=1; \

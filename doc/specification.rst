@@ -1526,7 +1526,11 @@ Plusargs                               Case      Coverage
 +test=register_reset +case=slices      slices    register reset during a table read
 +test=both_resets +case=slices         slices    both resets at once during a table read,
                                                  under 50% stalls
-+test=reset_sweep                      none      resets started in every cycle of one access
++test=reset_sweep                      none      each reset, and both together, started in
+                                                 every cycle of one access
++test=random_start +reset=R +seed=N    slices    each reset alone (R core or register) and
+                                                 both together (R both) from a random start
+                                                 state, then 30% gaps and 30% stalls
 ====================================== ========= ==============================================
 
 In the stream and random runs the sink stops when 262 words of a packet are
@@ -1542,6 +1546,26 @@ For the core, the source offers the restart SLICE token and the sink is ready.
 For the registers, AW, W (to an unmapped address) and AR (of SCRATCH) are
 presented together, and SCRATCH must read 0.
 
+The random-start runs are not in the sign-off list. The reset-random target
+runs them in the simulator with ``lyssa_cabac`` in two states, every
+flip-flop, latch and SRAM model word starting at a value drawn from the run's
+seed. CI takes seeds 1 to 3 for each choice, and ``RESET_RUNS=full`` takes
+seeds 1 to 8. The reset under test is applied from time 0 at its
+minimum length, and with both, the pins are released on one edge. No state of
+a domain is defined before its first reset, so with one reset alone the other
+domain runs on from its random state, and the testbench neither drives nor
+checks its ports until its own reset of the minimum length follows, 8 to 39
+``clk`` cycles later. Traffic starts only when both domains have been reset.
+
+In the random-start runs and in reset_sweep the testbench also checks the
+reset timing to the cycle, from the pins alone. A domain is in reset from the
+second rising edge of its clock that samples the pin low to the second that
+samples it high, and its ready and valid outputs must be low throughout. The AXI4-Lite readies must be high in the first cycle after it,
+and ``syn_ready`` in the second. After a core reset of a random-start run the
+source offers a dropped header word (kind 0) from the first cycle, with the
+sink ready. The word must be taken at the end of the second cycle, and no
+stream word may leave.
+
 The results of the reset runs are given in the following table.
 
 =================== =============================================================
@@ -1552,6 +1576,9 @@ core_reset          packets from the restart slice on, SCRATCH and the tables
 register_reset      every packet, SCRATCH cleared, an abandoned read with no
                     response, the next access served
 both_resets         as core_reset, with SCRATCH cleared
+random_start        the first accesses above, then STATUS idle, SCRATCH and the
+                    counters 0, every packet of the case, and the counters of
+                    the .info file
 reset_sweep, core   for a table read and a table write with a core reset
                     starting k clk cycles in, k = 0 to the access length plus 2:
                     OKAY with the right data or SLVERR, and a read 6 clk cycles
@@ -1561,11 +1588,20 @@ reset_sweep,        the same with a register reset: the access completes
 register            correctly or is abandoned, and the next access, in the
                     first cycle after the reset, must return OKAY and the
                     right word
+reset_sweep, both   the same with both resets, once with the pins falling on
+                    one clk edge and once with ``axil_rst_n`` one cycle later:
+                    OKAY with the right data, SLVERR, or abandoned. The first
+                    access after the reset must return OKAY and the right word,
+                    and a write not answered OKAY may have landed (section 5.3)
 reset_sweep, long   during a core reset of more than 8 cycles, STATUS, the
                     counters, COUNT_CLEAR and both tables answer SLVERR, ID and
                     SCRATCH answer OKAY, and the refused table write has no
                     effect
 =================== =============================================================
+
+No point of the sweep with both resets gave SLVERR. Where the core enters
+reset first, the register half answers SLVERR only after ``axil_rst_n`` has
+fallen, and the master, which that pin resets, no longer takes the response.
 
 11.6 Register run
 -----------------
@@ -1677,7 +1713,13 @@ u_coder.spare_valid never reset           not caught: the runs start from all on
                                           and is dropped, and a core reset after a full
                                           stall leaves a partial first bundle of under 8
                                           bits, which the next START drops (17 points of
-                                          the stall tried)
+                                          the stall tried). The random-start runs of
+                                          section 11.5 (seeds 1 to 8) miss it too. In a
+                                          wider trial of seeds 1 to 64, outside the set,
+                                          the flag was still 1 after the reset in 16
+                                          start states, and only the stale word of seed
+                                          54 changed the stream. The set is kept as
+                                          drawn, so the mutant is listed as a miss
 u_front.op_w bit 8 stuck at 0 for I_PCM   no effect at the ports: op_w is read only by
                                           mvd jobs, and an mvd op loads op_w in the cycle
                                           in which it loads its op code

@@ -42,8 +42,10 @@ step function   make function
 # flow through global placement, early sign-off, floorplan check
 step flow       make ci-flow
 
-# four-state runs, and scan shift through the placed netlist's chains
+# four-state runs, runs from a random start state, and scan shift through
+# the placed netlist's chains
 step four-state make four-state
+step reset-random make reset-random
 step scan-shift make scan-shift
 
 # equivalence of the synthesized netlist and of the netlist after global

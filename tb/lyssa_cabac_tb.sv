@@ -155,13 +155,20 @@ module lyssa_cabac_tb;
   int unsigned stream_faults;
   int unsigned axil_faults;
 
+  // After a random start, a domain drives its outputs from random state
+  // until its first reset. The random-start run clears the domain's watch
+  // flag until then, so the checks see its outputs idle and the sink holds
+  // tready low.
+  logic core_watch = 1'b1;
+  logic axil_watch = 1'b1;
+
   lyssa_stream_checks u_stream_checks (
     .clk           (clk),
     .rst_n         (rst_n),
     .syn_valid     (syn_valid),
-    .syn_ready     (syn_ready),
+    .syn_ready     (syn_ready & core_watch),
     .syn_data      (syn_data),
-    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tvalid (m_axis_tvalid & core_watch),
     .m_axis_tready (m_axis_tready),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tkeep  (m_axis_tkeep),
@@ -173,21 +180,21 @@ module lyssa_cabac_tb;
     .axil_clk   (axil_clk),
     .axil_rst_n (axil_rst_n),
     .awvalid    (s_axil_awvalid),
-    .awready    (s_axil_awready),
+    .awready    (s_axil_awready & axil_watch),
     .awaddr     (s_axil_awaddr),
     .awprot     (s_axil_awprot),
     .wvalid     (s_axil_wvalid),
-    .wready     (s_axil_wready),
+    .wready     (s_axil_wready & axil_watch),
     .wdata      (s_axil_wdata),
     .wstrb      (s_axil_wstrb),
-    .bvalid     (s_axil_bvalid),
+    .bvalid     (s_axil_bvalid & axil_watch),
     .bready     (s_axil_bready),
     .bresp      (s_axil_bresp),
     .arvalid    (s_axil_arvalid),
-    .arready    (s_axil_arready),
+    .arready    (s_axil_arready & axil_watch),
     .araddr     (s_axil_araddr),
     .arprot     (s_axil_arprot),
-    .rvalid     (s_axil_rvalid),
+    .rvalid     (s_axil_rvalid & axil_watch),
     .rready     (s_axil_rready),
     .rdata      (s_axil_rdata),
     .rresp      (s_axil_rresp),
@@ -560,7 +567,8 @@ module lyssa_cabac_tb;
     end else begin
       draw          = xorshift(sink_random);
       sink_random   <= draw;
-      m_axis_tready <= !(sink_hold && monitor_pos >= sink_hold_at) && int'(draw % 100) >= sink_stall_pct;
+      m_axis_tready <= core_watch && !(sink_hold && monitor_pos >= sink_hold_at) &&
+                       int'(draw % 100) >= sink_stall_pct;
     end
   end
 
@@ -631,6 +639,41 @@ module lyssa_cabac_tb;
                      syn_valid, syn_ready, m_axis_tvalid, m_axis_tready));
       finish_run();
     end
+  end
+
+  // -------------------------------------------------------------------------
+  // Reset timing
+  // -------------------------------------------------------------------------
+
+  // Cycle-exact form of the reset rules, for the runs that set exact_resets.
+  // pins[n] is the pin as sampled n+1 edges ago, so the domain was in reset
+  // in the cycle just ended when pins[1] is low.
+  logic       exact_resets = 1'b0;
+  logic [3:0] core_pins    = '1;
+  logic [3:0] axil_pins    = '1;
+
+  always @(posedge clk) begin
+    if (exact_resets) begin
+      if (!core_pins[1] && (syn_ready || m_axis_tvalid))
+        fail($sformatf("core in reset: syn_ready %b, m_axis_tvalid %b", syn_ready, m_axis_tvalid));
+      if (core_pins[1] && !core_pins[2] && syn_ready)
+        fail("syn_ready high in the first cycle after a core reset");
+      if (core_pins[2:1] == 2'b11 && !core_pins[3] && !syn_ready)
+        fail("syn_ready low in the second cycle after a core reset");
+    end
+    core_pins <= {core_pins[2:0], rst_n};
+  end
+
+  always @(posedge axil_clk) begin
+    if (exact_resets) begin
+      if (!axil_pins[1] && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
+        fail($sformatf("register domain in reset: awready %b wready %b arready %b bvalid %b rvalid %b",
+                       s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+      if (axil_pins[1] && !axil_pins[2] && !(s_axil_awready && s_axil_wready && s_axil_arready))
+        fail($sformatf("first cycle after a register reset: awready %b wready %b arready %b",
+                       s_axil_awready, s_axil_wready, s_axil_arready));
+    end
+    axil_pins <= {axil_pins[2:0], axil_rst_n};
   end
 
   // -------------------------------------------------------------------------
@@ -1035,6 +1078,18 @@ module lyssa_cabac_tb;
     axil_tick();
     axil_rst_n = 1'b0;
     repeat (4) axil_tick();
+    axil_rst_n = 1'b1;
+  endtask
+
+  // Both pins low for 8 clk cycles, which always hold 4 rising edges of
+  // axil_clk, with axil_rst_n following rst_n by lag cycles.
+  task automatic pulse_both_resets(input int lag);
+    rst_n = 1'b0;
+    repeat (lag) @(negedge clk);
+    axil_rst_n = 1'b0;
+    repeat (8 - lag) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (lag) @(negedge clk);
     axil_rst_n = 1'b1;
   endtask
 
@@ -1462,6 +1517,129 @@ module lyssa_cabac_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Run: resets from a random start state
+  // -------------------------------------------------------------------------
+
+  // A header word of kind 0, which the block drops. It is the word offered
+  // in the first cycle after a core reset, before the tables are loaded.
+  localparam logic [63:0] DROPPED_WORD = 64'h0;
+
+  // Core reset of the minimum length, from time 0 or from now. The source
+  // offers one word and the sink is ready from the first cycle after it,
+  // and the word must be taken at the end of the second.
+  task automatic core_reset_minimum(input logic from_start);
+    if (!from_start) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+    end
+    repeat (3) @(negedge clk);
+    core_watch      = 1'b1;
+    extra_tokens[0] = DROPPED_WORD;
+    source_extra    = 1'b1;
+    source_restart  = 0;
+    source_end      = 1;
+    repeat (5) @(negedge clk);
+
+    // source_go rises with the pin, because a source in reset with
+    // source_go set jumps to a SLICE token of the case
+    rst_n     = 1'b1;
+    source_go = 1'b1;
+    repeat (3) @(negedge clk);
+    if (source_pos != 0)
+      fail("syntax word taken before the second cycle after a core reset");
+    @(negedge clk);
+    if (source_pos != 1)
+      fail("syntax word not taken at the end of the second cycle after a core reset");
+    source_go = 1'b0;
+    @(negedge clk);
+    source_extra = 1'b0;
+  endtask
+
+  // Register reset of the minimum length, from time 0 or from now, then
+  // the first access of the register domain.
+  task automatic register_reset_minimum(input logic from_start);
+    if (!from_start) begin
+      axil_tick();
+      axil_rst_n = 1'b0;
+    end
+    repeat (3) axil_tick();
+    axil_watch = 1'b1;
+    axil_tick();
+    axil_rst_n = 1'b1;
+    first_access_after_register_reset();
+  endtask
+
+  // The reset under test starts at time 0 from the random state. With one
+  // reset alone, the other domain runs on from its own random state,
+  // unwatched, until its reset follows 8 to 39 cycles later. Traffic
+  // starts only once both domains have been reset.
+  task automatic test_random_start(input string name, input string choice);
+    int gap_pct;
+    int stall_pct;
+
+    gap_pct        = source_gap_pct;
+    stall_pct      = sink_stall_pct;
+    source_gap_pct = 0;
+    sink_stall_pct = 0;
+    exact_resets   = 1'b1;
+    case (choice)
+      "core": begin
+        axil_rst_n = 1'b1;
+        axil_watch = 1'b0;
+      end
+      "register": begin
+        rst_n      = 1'b1;
+        core_watch = 1'b0;
+      end
+      "both": ;
+      default: begin
+        fail($sformatf("unknown reset choice %s", choice));
+        finish_run();
+      end
+    endcase
+    load_case(name);
+    size_watchdog();
+
+    case (choice)
+      "core": begin
+        core_reset_minimum(1'b1);
+        repeat (8 + random_below(32)) @(negedge clk);
+        register_reset_minimum(1'b0);
+      end
+      "register": begin
+        register_reset_minimum(1'b1);
+        repeat (8 + random_below(32)) @(negedge clk);
+        core_reset_minimum(1'b0);
+      end
+      default:
+        fork
+          core_reset_minimum(1'b1);
+          register_reset_minimum(1'b1);
+        join
+    endcase
+    $display("random start, %s reset: both domains out of reset at %0d clk cycles", choice, cycle);
+
+    // idle state
+    expect_read(ADDR_STATUS, STATUS_FIFO_EMPTY,
+                STATUS_BUSY | STATUS_PREPARED | STATUS_INITIALIZING | STATUS_FIFO_EMPTY,
+                OKAY, "STATUS after reset from a random state");
+    expect_read(ADDR_SCRATCH, 32'h0, '1, OKAY, "SCRATCH after reset from a random state");
+    check_counters(0, 0, 0, 0, 0, "after reset from a random state");
+
+    // the whole case
+    load_tables("m,n table load");
+    source_gap_pct = gap_pct;
+    sink_stall_pct = stall_pct;
+    start_stream(0);
+    finish_stream(name);
+    check_counters(total_regular, total_bypass, total_terminate, 32'(slice_count), total_bytes,
+                   "after the case");
+    expect_read(ADDR_STATUS, STATUS_FIFO_EMPTY, STATUS_BUSY | STATUS_FIFO_EMPTY, OKAY,
+                "STATUS after the case");
+    check_tables(32, "m,n tables after the case");
+  endtask
+
+  // -------------------------------------------------------------------------
   // Run: resets across one register access
   // -------------------------------------------------------------------------
 
@@ -1478,8 +1656,10 @@ module lyssa_cabac_tb;
     int          okay_count;
     int          slverr_count;
     int          lost_count;
+    string       order;
 
-    cycle_limit = cycle + 1_000_000;
+    cycle_limit  = cycle + 1_000_000;
+    exact_resets = 1'b1;
     start_up();
     current = 32'h1357_2468;
     expect_write(mn_addr(3), current, 4'hF, OKAY, "I table word 3");
@@ -1589,6 +1769,72 @@ module lyssa_cabac_tb;
     $display("register reset across a table access: %0d reads abandoned", lost_count);
     expect_read(ADDR_SCRATCH, 32'h0, '1, OKAY, "SCRATCH after register resets");
 
+    // both resets starting in each cycle of a table read, then of a table
+    // write, with the pins falling together or axil_rst_n one cycle later
+    for (int lag = 0; lag < 2; lag++) begin
+      order = (lag == 0) ? "together" : "axil_rst_n one cycle later";
+
+      okay_count   = 0;
+      slverr_count = 0;
+      lost_count   = 0;
+      for (int k = 0; k <= span + 2; k++) begin
+        axil_tick();
+        fork
+          axil_access(1'b0, '0, '0, '0, 0, 0, 1'b1, mn_addr(1021), 0, bresp, rresp, data, abandoned);
+          begin
+            repeat (k) @(negedge clk);
+            pulse_both_resets(lag);
+          end
+        join
+        if (abandoned)
+          lost_count++;
+        else if (rresp === SLVERR)
+          slverr_count++;
+        else if (rresp === OKAY && data === VALUE_PB)
+          okay_count++;
+        else
+          fail($sformatf("table read with both resets (%s) %0d cycles in gave %h (%s)",
+                         order, k, data, resp_name(rresp)));
+        axil_tick();
+        expect_read(mn_addr(3), current, '1, OKAY, {"first table read after both resets, ", order});
+      end
+      $display("both resets (%s) across a table read: %0d OKAY, %0d SLVERR, %0d abandoned",
+               order, okay_count, slverr_count, lost_count);
+
+      okay_count   = 0;
+      slverr_count = 0;
+      lost_count   = 0;
+      for (int k = 0; k <= span + 2; k++) begin
+        value = random_word();
+        axil_tick();
+        fork
+          axil_access(1'b1, mn_addr(3), value, 4'hF, 0, 0, 1'b0, '0, 0, bresp, rresp, data, abandoned);
+          begin
+            repeat (k) @(negedge clk);
+            pulse_both_resets(lag);
+          end
+        join
+        axil_tick();
+        reg_read(mn_addr(3), data, rresp);
+        if (rresp !== OKAY)
+          fail($sformatf("first table read after both resets (%s) answered %s", order, resp_name(rresp)));
+        else if (!abandoned && bresp === OKAY && data === value)
+          okay_count++;
+        else if (!abandoned && bresp === SLVERR && (data === value || data === current))
+          slverr_count++;
+        else if (abandoned && (data === value || data === current))
+          lost_count++;
+        else
+          fail($sformatf("table write of %h with both resets (%s) %0d cycles in answered %s%s, word reads %h (was %h)",
+                         value, order, k, resp_name(bresp), abandoned ? " (abandoned)" : "", data, current));
+        current = data;
+      end
+      $display("both resets (%s) across a table write: %0d OKAY, %0d SLVERR, %0d abandoned",
+               order, okay_count, slverr_count, lost_count);
+    end
+    expect_read(mn_addr(1021), VALUE_PB, '1, OKAY, "P/B table word kept through both resets");
+    expect_read(ADDR_SCRATCH, 32'h0, '1, OKAY, "SCRATCH after both resets");
+
     // core accesses during a long core reset
     expect_write(ADDR_SCRATCH, SCRATCH_MARK, 4'hF, OKAY, "SCRATCH");
     @(negedge clk);
@@ -1625,6 +1871,7 @@ module lyssa_cabac_tb;
   initial begin
     string test_name;
     string case_name;
+    string reset_choice;
     int    seed;
 
     if (!$value$plusargs("test=%s", test_name))
@@ -1669,6 +1916,17 @@ module lyssa_cabac_tb;
           test_both_resets(case_name);
       end
       "reset_sweep": test_reset_sweep();
+      "random_start": begin
+        if (!$value$plusargs("case=%s", case_name))
+          case_name = "slices";
+        if (!$value$plusargs("reset=%s", reset_choice))
+          reset_choice = "both";
+        source_gap_pct = 30;
+        sink_stall_pct = 30;
+        void'($value$plusargs("gap=%d", source_gap_pct));
+        void'($value$plusargs("stall=%d", sink_stall_pct));
+        test_random_start(case_name, reset_choice);
+      end
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase
