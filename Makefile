@@ -147,7 +147,7 @@ $(STAMPS)/route.sum: FORCE
 
 LATE_INPUTS := $(FLOW_INPUTS) $(STAMPS)/cts.sum $(STAMPS)/route.sum
 
-.PHONY: cts route gds check-trunk clock-report derated-timing
+.PHONY: cts route gds check-trunk clock-report derated-timing sram-margin
 
 cts: $(LATE_INPUTS)
 	$(LATE_FLOW) cts
@@ -192,6 +192,14 @@ derated-timing:
 	  $(OPEN_TOOL) scripts/derated_timing.tcl 2>&1 \
 	  | tee $(BUILD)/reports/derated_shift.rpt || status=1; \
 	exit $$status
+
+# How far the SRAM macros may slow before a path fails, against the kit's
+# own typical to slow ratios. The margins are figures, so the target fails
+# only when a class of paths is missing or a step cannot run.
+sram-margin:
+	mkdir -p $(BUILD)/reports
+	LYSSA_DEF=$(FINAL_DEF) LYSSA_SDC=$(FUNC_SDC) LYSSA_SPEF=$(BUILD)/reports/sram_margin.spef \
+	  $(OPEN_TOOL) scripts/sram_margin.tcl 2>&1 | tee $(BUILD)/reports/sram_margin.rpt
 
 # ===========================================================================
 # Hand-off views
@@ -303,7 +311,7 @@ SIGNOFF_ARGS ?=
 signoff: gds
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for target in check-floorplan check-trunk clock-report derated-timing handoff equivalence-routed four-state; do \
+	for target in check-floorplan check-trunk clock-report derated-timing sram-margin handoff equivalence-routed four-state; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(FINAL_DEF) || status=1; \
