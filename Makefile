@@ -206,11 +206,11 @@ sram-margin:
 # ===========================================================================
 
 # GDS, scan-inserted netlist, abstract LEF, parasitics, pin order, the SDC of
-# each mode with its port budgets resolved, and a timing model for each
-# corner. The models are written from a copy of the SDC without the driving
-# cells, which the model would otherwise count into every arc.
+# each mode with its port budgets resolved, and a timing model for each mode
+# and corner. The models are written from a copy of the SDC without the
+# driving cells, which the model would otherwise count into every arc.
 HANDOFF     := $(BUILD)/handoff
-HANDOFF_SDC := $(HANDOFF)/work/$(TOP)_func_undriven.sdc
+HANDOFF_SDC := $(HANDOFF)/work/$(TOP)_MODE_undriven.sdc
 VIEW_ENV    := LYSSA_DEF=$(abspath $(FINAL_DEF)) LYSSA_VIEWS=$(abspath $(VIEWS)) LYSSA_HANDOFF=$(abspath $(HANDOFF))
 
 .PHONY: handoff
@@ -223,12 +223,42 @@ handoff: gds
 	  > $(HANDOFF)/work/func.log 2>&1
 	$(VIEW_ENV) LYSSA_PART=constraints LYSSA_MODE=shift LYSSA_SDC=$(SHIFT_SDC) $(layout_views) \
 	  > $(HANDOFF)/work/shift.log 2>&1
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_SDC)
-	for corner in slow fast; do \
-	  $(VIEW_ENV) LYSSA_PART=model LYSSA_CORNER=$$corner LYSSA_SDC=$(HANDOFF_SDC) $(layout_views) \
-	    > $(HANDOFF)/work/model_$$corner.log 2>&1 || exit 1; \
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(subst MODE,func,$(HANDOFF_SDC))
+	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(subst MODE,shift,$(HANDOFF_SDC))
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(VIEW_ENV) LYSSA_PART=model LYSSA_MODE=$$mode LYSSA_CORNER=$$corner \
+	      LYSSA_SDC=$(subst MODE,$$mode,$(HANDOFF_SDC)) $(layout_views) \
+	      > $(HANDOFF)/work/model_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
 	done
 	cd $(HANDOFF) && ls -l $(TOP)* && md5sum $(TOP)* > MD5SUMS
+
+# The views read back in fresh sessions, as a chip team reads them: pins of
+# LEF, pin order and GDS, the LEF and timing model in a one-instance top
+# against the routed netlist at each corner, and the netlist's own slack.
+# HANDOFF_IN names another copy of the views, and the report goes to its
+# folder check/.
+HANDOFF_IN       ?= $(HANDOFF)
+HANDOFF_REPORT   ?= $(HANDOFF_IN)/check
+HANDOFF_NEGATIVE ?= build/handoff_negative
+CHECK_ENV        := TIMER="$(OPEN_TOOL)" PYTHON_EXE="$(or $(PYTHON_EXE),python3)"
+
+.PHONY: handoff-check handoff-check-negative
+handoff-check:
+	$(CHECK_ENV) python3 scripts/handoff_check.py $(HANDOFF_IN) $(HANDOFF_REPORT)
+
+# Two spoilt copies of the views, one with a LEF pin moved and one with an
+# arc taken out of the slow model, each of which the check must fail.
+handoff-check-negative:
+	$(CHECK_ENV) python3 scripts/handoff_check.py --negative $(HANDOFF_IN) $(HANDOFF_NEGATIVE) \
+	  2>&1 | tee $(HANDOFF_NEGATIVE).log
+
+# The README's picture of the routed layout, cells colored by unit; the
+# picture is committed, and this target writes it again.
+.PHONY: picture
+picture:
+	python3 scripts/layout_picture.py $(FINAL_DEF) $(VIEWS) doc/images/layout.png 900
 
 # ===========================================================================
 # Checks
@@ -311,7 +341,7 @@ SIGNOFF_ARGS ?=
 signoff: gds
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for target in check-floorplan check-trunk clock-report derated-timing sram-margin handoff equivalence-routed four-state; do \
+	for target in check-floorplan check-trunk clock-report derated-timing sram-margin handoff handoff-check equivalence-routed four-state; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(FINAL_DEF) || status=1; \

@@ -7,7 +7,8 @@
 #   layout       netlist, abstract LEF, pin order and parasitics
 #   constraints  one mode's SDC with the port budgets resolved (LYSSA_MODE,
 #                LYSSA_SDC)
-#   model        one corner's timing model (LYSSA_CORNER, LYSSA_SDC)
+#   model        one mode's timing model at one corner (LYSSA_MODE,
+#                LYSSA_CORNER, LYSSA_SDC)
 # A timing model is written in a session of its own for each corner, since
 # with several corners loaded the fast model takes the slow clock-to-output
 # delays.
@@ -99,15 +100,19 @@ if {$part eq "constraints"} {
 # Timing model
 # ===========================================================================
 
+# The mission-mode model keeps the plain names; the shift-mode model, whose
+# case analysis turns off the register reset's paths, is named for its mode.
 if {$part eq "model"} {
   set corner $::env(LYSSA_CORNER)
+  set mode   $::env(LYSSA_MODE)
+  set name   [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
   load_layout $::env(LYSSA_DEF) [list $corner]
   set ::clock_tree_built 1
   read_sdc $::env(LYSSA_SDC)
   set_propagated_clock [all_clocks]
   read_spef -corner $corner $out/$top.spef
-  write_timing_model -corner $corner -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
-  puts "handoff: timing model of corner $corner written"
+  write_timing_model -corner $corner -library_name $name -cell_name $top $out/$name.lib
+  puts "handoff: timing model of mode $mode, corner $corner written"
 }
 
 if {$part ni {layout constraints model}} {
