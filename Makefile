@@ -228,7 +228,7 @@ handoff: gds
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    $(VIEW_ENV) LYSSA_PART=model LYSSA_MODE=$$mode LYSSA_CORNER=$$corner \
-	      LYSSA_SDC=$(subst MODE,$$mode,$(HANDOFF_SDC)) $(layout_views) \
+	      LYSSA_SDC=$(subst MODE,$${mode},$(HANDOFF_SDC)) $(layout_views) \
 	      > $(HANDOFF)/work/model_$${mode}_$$corner.log 2>&1 || exit 1; \
 	  done; \
 	done
