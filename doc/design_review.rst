@@ -9,12 +9,15 @@ Lyssa-CABAC Design Review
 1 Findings
 ==========
 
-The plan was reviewed against the requirements and the sign-off limits by
-reviewers who had no part in it. Each finding was worked as a concrete failing
-case. The following table gives each finding, its severity, the fix or the
-reason for none, and the test or run that covers it. Rows R1 to R14 come from
-the review of the plan, R15 and R16 from a second reading of the plan, and S1 to
-S4 from writing the specification.
+The plan was reviewed against the requirements and the sign-off limits with
+only those two documents at hand. Each finding was worked as a concrete
+failing case, step by step through the plan's areas, pin counts, timing
+budgets, clock and power plans and its own hazards, and only faults that could
+be shown were kept. The following table gives each finding, its severity, the
+fix or the reason for none, and the test or run that covers it. Rows R1 to R14
+come from the review of the plan, R15 and R16 from a second reading of the
+plan, S1 to S4 from writing the specification, and C1 to C9 from reading the
+signed-off layout's records against the requirements before release.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +172,87 @@ S4 from writing the specification.
        context stage.
      - bench run test=workload (level prefix bins), unit bench of the
        context engine (same-context pairs)
+   * - C1
+     - The trunk rule names no clock, yet ``axil_clk`` ran from its pin
+       through ten balance buffers and the tree's first levels on the default
+       rule, and the trunk check walked ``clk`` only.
+     - serious
+     - ``axil_clk`` has a trunk of its own to a tap among its flops, on the
+       rule and held against repair, and the check walks both pins and
+       requires two buffer levels ahead of every tap (specification 7.2).
+     - ``make check-trunk``, run 009 (failed on run 006's layout) and run 010
+   * - C2
+     - The router left two ``clk`` trunk nets off the rule once the layout
+       changed: a first-level stage reached by 17.3 um of met1 and a jog
+       through met2, both beside a met4 strap's via column.
+     - serious
+     - A repair step after detailed routing routes each faulty trunk net
+       again with the nets within 20 um of the fault (specification 7.2).
+     - trunk repair in the flow, ``make check-trunk``, runs 009 and 010
+   * - C3
+     - The routed netlist handed to the chip, with tree, hold and repair
+       buffers and diodes, was never proved equal to the RTL, and the sign-off
+       command left 16 compare points to random simulation (15 in run
+       010).
+     - serious
+     - ``make signoff`` proves the hand-off netlist with scan held off; the
+       16 registers are covered through the outputs and macro pins
+       (specification 11.11).
+     - ``make equivalence-routed``, a swapped gate seen to fail, runs 009
+       and 010
+   * - C4
+     - SRAM paths were timed at the slow corner on a typical view with a
+       derate of 1.166, while the kit's cells slow by up to 2.24; no margin
+       was stated.
+     - moderate
+     - Each class of SRAM path is timed with the macro arcs derated upward
+       until it fails; the least factor, 9.17, is stated as a risk in the
+       specification (9.6) and the integration notes.
+     - ``make sram-margin``, runs 009 and 010
+   * - C5
+     - The outline was derived again from each netlist, so an ECO would have
+       moved the die.
+     - moderate
+     - Die and core are fixed settings; the floorplan check fails on another
+       die and holds utilization at 45% +- 2 (specification 6.1).
+     - ``make check-floorplan``, a wider die seen to fail, run 009
+   * - C6
+     - No run started the design from a random state or applied both resets
+       across a table access.
+     - serious
+     - Random-start runs of each reset alone and both together at the
+       minimum lengths, and both resets swept across a table read and write
+       (specification 11.5).
+     - ``make reset-random`` (24 runs, 9 in CI), bench run test=reset_sweep
+   * - C7
+     - The hand-off views had never been read back by a consumer.
+     - serious
+     - A check places the block from its LEF and model in a one-instance top
+       and times every port against the flat netlist, and compares the pins
+       of LEF, pin order and GDS (integration notes, section 9).
+     - ``make handoff-check``, a moved pin and a removed arc seen to fail,
+       run 010
+   * - C8
+     - The mission-mode model stood in for mode shift, where it made the
+       AXI4-Lite readies up to 0.97 ns pessimistic, and the notes said the
+       models carry the derates, which their clock-to-output arcs do not.
+     - moderate
+     - Models of mode shift are handed over too, and the integration notes
+       say which derates the chip applies to the model.
+     - ``make handoff-check``, run 010
+   * - C9
+     - The resolved SDCs name registers inside the block as port references,
+       and the reset pins' bound ignores clock latency; neither holds at a
+       top that uses the model.
+     - moderate
+     - The integration notes say that the SDCs serve the netlist, how the
+       check maps the references, and that the resets are asynchronous at the
+       top.
+     - ``make handoff-check`` (references mapped, reset bounds listed)
+   * - C10
+     - The integration notes lacked the pin order by interface, reset
+       behaviour at the ports, scan chains, the IR-drop share, the SRAM
+       views' limits and the open items.
+     - moderate
+     - The notes give each of them.
+     - integration notes, run 010

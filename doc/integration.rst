@@ -9,13 +9,41 @@ Lyssa-CABAC Integration Notes
 1 Block
 =======
 
-Lyssa-CABAC is delivered as one hardened block, ``lyssa_cabac``, with its GDS,
-LEF, derated Liberty, scan-inserted netlist, SPEF and the SDC of each mode. The
-ports, token format and registers are given in the interface document
-(Lyssa-CABAC Interface). This document gives what the chip must provide around
-the block.
+Lyssa-CABAC is delivered as one hardened block, ``lyssa_cabac``, of
+2,925.14 x 1,958.40 um with eight SRAM macros inside. The ports, token format
+and registers are given in the interface document (Lyssa-CABAC Interface).
+This document gives what the chip must provide around the block and how the
+views were checked. Its figures come from the release run, run 010, unless
+another run is named.
 
-2 Clocks
+2 Pins
+======
+
+All signal pins lie on the die edge, on met2 along the north and south edges
+and on met3 along the west edge. Each interface sits on the edge that faces
+its partner. The pins are listed by interface in the following table, with x
+measured from the west edge and y from the south edge. The pin order file of
+section 9 gives every pin's centre.
+
+================ ====== ====== ========== ========================================
+Interface        Pins   Edge   Layer      Span along the edge (um)
+================ ====== ====== ========== ========================================
+syn_*            66     west   met3       y 1,134.6 to 1,223.0
+m_axis_*         39     south  met2       x 1,719.7 to 1,754.7
+s_axil_*         114    north  met2       x 1,609.3 to 2,632.3
+scan_*           18     north  met2       x 486.0 to 1,315.8
+clk, axil_clk    2      north  met2       x 2,905.1 and 2,900.5, northeast corner
+rst_n,           2      north  met2       x 2,895.9 and 2,891.3
+axil_rst_n
+VDD, VSS         2      top    met5       straps across the die (section 6)
+================ ====== ====== ========== ========================================
+
+The syntax pins face the mode-decision pipeline, the stream pins face the
+stream DMA, and the register and scan pins face the chip's control bus and
+test controller along the north edge. The clock and reset pins sit at the
+northeast corner, next to the clock generator.
+
+3 Clocks
 ========
 
 Both clocks come from the clock generator off the block's northeast corner.
@@ -29,7 +57,8 @@ Requirement                                      Value
 clk period, mode func                            13.333 ns or longer
 axil_clk period, mode func                       exactly twice clk's
 skew between the clk and axil_clk pins           at most 0.15 ns, either way
-clk and axil_clk period, mode shift              40 ns
+clk and axil_clk period, mode shift              40 ns, in phase
+clock transition at the pins                     as a clkbuf_8 drives them
 ================================================ ==========================
 
 The request and acknowledge registers between the two domains are internal
@@ -38,62 +67,211 @@ the chip's timing run. The block's SDC therefore adds the 0.15 ns pin-to-pin
 skew to the inter-clock uncertainty for setup and hold in both directions, and
 the chip must hold the skew at the pins to that bound at every corner.
 
-3 Resets
+Each clock has its own trunk inside the block, from its pin to taps amid its
+flops, and the two are balanced to one mean arrival at the slow corner. The
+insertion delays that the chip's clock tree sees through the timing models
+are listed in section 9.
+
+4 Resets
 ========
 
-Each reset is synchronized inside the block, for assertion and release alike.
+Each reset pin passes a two-stage synchronizer on its own clock inside the
+block, for assertion and release alike, so the pins may change at any time.
 ``rst_n`` must be low for at least 8 ``clk`` cycles and ``axil_rst_n`` for at
-least 4 ``axil_clk`` cycles. The syntax pipeline and the stream DMA must be
-reset by ``rst_n`` too, because a core reset abandons the slice in flight at
-both streams. The reset nets are timed with a bounded maximum delay from the
-pins to the synchronizers.
+least 4 ``axil_clk`` cycles. The reset nets are timed with a maximum delay of
+5.0 ns from the pins to the synchronizers. What a reset of each domain does
+at the ports is given in the following table.
 
-4 Power
-=======
+=============== ====================================================================
+Reset           At the ports
+=============== ====================================================================
+rst_n alone     ``syn_ready`` and ``m_axis_tvalid`` low from the second clk edge
+                that samples the pin low until the second that samples it high,
+                and ``syn_ready`` high again in the second cycle after that.
+                Words in flight on both streams are lost, and the next slice
+                must start with a SLICE token. Accesses to the core's registers
+                and tables complete with SLVERR while the core is in reset. ID,
+                CONFIG and SCRATCH answer as usual, and the m,n tables keep their
+                contents
+axil_rst_n      every AXI4-Lite ready and valid low while the register half is
+alone           in reset, and the readies high again in the first cycle after it.
+                An access in flight is abandoned without a response, SCRATCH is
+                cleared, and the core goes on coding
+both            each half as above, in any order and overlap
+=============== ====================================================================
 
-The block's supply pins are its met5 straps, fed where they meet the west and
-east edges. The requirements allow 3% static drop on each rail for the block.
-When the chip grid adds a drop of its own, the sum of both must stay within the
-chip's budget, so the chip's share is set at chip level.
+The syntax pipeline and the stream DMA must be reset by ``rst_n`` too, because
+a core reset abandons the slice in flight at both streams. The interface
+document, sections 5 and 7, gives the register responses in full.
 
-5 Test
+5 Scan
 ======
 
-Scan uses eight chains: 0 to 6 on ``clk`` and 7 on ``axil_clk``. In mode shift
-both clocks run at 40 ns, ``scan_en`` and ``scan_mode`` are high, the
-synchronized resets are held inactive and every clock gate is open.
+Scan uses eight chains, stitched after placement and shifted from
+``scan_in[n]`` to ``scan_out[n]``. In mode shift both clocks run at 40 ns in
+phase, ``scan_en`` and ``scan_mode`` are high, the synchronized resets are held
+inactive and every clock gate is open. In mode func ``scan_en`` and
+``scan_mode`` must be held low. The chains are listed in the following table.
 
-6 Hand-off views
+======= ========= ======= ===========================================
+Chain   Clock     Flops   Ports
+======= ========= ======= ===========================================
+0 to 5  clk       1,508   scan_in[n] to scan_out[n]
+6       clk       1,504   scan_in[6] to scan_out[6]
+7       axil_clk  183     scan_in[7] to scan_out[7]
+======= ========= ======= ===========================================
+
+The core's flops are split from west to east into seven stripes, one for
+each chain, and each stripe is taken in bands 20 um tall. The order of every
+chain is that of the scan-inserted netlist, in which each flop's SCD input is
+driven by the previous flop of its chain. The chains have
+no lockup latches, and chain 7 is the only one on ``axil_clk``, so the test
+controller must not join chains of the two clocks without a lockup latch.
+
+6 Power
+=======
+
+The block's supply pins are its met5 straps, VDD and VSS, 1.60 um wide at a
+pitch of 102 um for each net, which run across the die from west to east and
+are fed where they meet the west and east edges. The SRAMs take their supply from
+the same nets. The requirements allow a static drop of 3% on each rail for
+the block and the chip together. The block's own static drop, fed at its 21
+VDD and 22 VSS pin shapes on met5, is 0.11% (1.94 mV), so the chip's grid
+may take the rest, 2.89% of the supply, less any margin that the chip keeps.
+The sign-off power figure is 108.1 mW, 60.1 mW of it in the SRAMs. Both rest on a vectorless estimate
+with typical-only SRAM views and 4 mW for each SRAM macro, so they are
+estimates.
+
+7 SRAM views
+============
+
+The kit gives the SRAM macros a typical view only (1.8 V, 25 C). The block
+times them at ss, 1.60 V, 100 C with a late cell derate of 1.166 on the
+macros, so every figure of a path that touches a macro is an estimate. The
+views' 0.04 ns limit on the slew of address and mask pins is met by no cell of
+the library. It is replaced by the SDC's 1.0 ns, and the worst slew at a
+macro input is 0.66 ns, where the views' flat setup and hold tables are
+extrapolated.
+
+How far the macros may slow before a path fails is given in the following
+table, for each class of path, as the late derate on the macro arcs alone at
+which the first path of the class fails at the slow corner.
+
+=========== ========= =============== ==============
+Class       Macro     Slack at 1.166  Fails at
+                      (ns)            (factor)
+=========== ========= =============== ==============
+read data   32x512    3.562           9.17
+read data   8x1024    3.887           10.63
+read data   32x256    4.413           13.27
+enable      32x512    6.348           62.80
+address     32x512    7.107           70.17
+all others            7.279 or more   71.84 or more
+=========== ========= =============== ==============
+
+The kit's own cells slow down by at most 1.922 on a delay and 2.235 on a setup
+time from the typical corner to ss, 1.60 V, 100 C. The least factor of the
+macros' paths, 9.17 for the read data of the 32x512 macros, stands well above both, but it is a stated risk and
+not a pass, because the macros' slow-corner behaviour is not characterized.
+Hold into the macros at the fast corner has 0.155 ns of slack with the
+macros' own hold times taken as zero.
+
+8 Open items
+============
+
+The items that stay open at release are listed in the following table.
+
+=========================== ===================================================================
+Item                        State
+=========================== ===================================================================
+Placed cells                52,047 against the planned 36,000 (run 010), for the window of 460
+                            contexts and the MBAFF pair state in flops (specification,
+                            section 10.2); listed in ``signoff/pending``
+SRAM timing                 estimates on typical-only views (section 7)
+Power and IR drop           estimates on typical-only SRAM views (section 6)
+Mutant survivors            three (specification, section 11.9), one of them, a register
+                            without reset in the coder, listed as a miss
+=========================== ===================================================================
+
+9 Hand-off views
 ================
 
 ``make handoff`` rebuilds the routed block if needed and writes its views to
-``build/flow/handoff/``, with an MD5 list. The views are listed in the
+``build/flow/handoff/``, with an MD5 list, and ``make handoff-check`` reads
+them back as a chip team would. The views and how each was checked are
+listed in the following table.
+
+============================ ================================================ =================================
+File                         Contents                                         Checked by
+============================ ================================================ =================================
+lyssa_cabac.gds              layout, with the SRAMs merged and port shapes on sign-off's DRC and LVS; pins and
+                             the drawing datatype                             size against the LEF
+lyssa_cabac.lef              abstract, with every used layer blocked over the pins against the pin order file
+                             die, signal pins on met2 and met3 and the supply and the GDS; placed in a
+                             pins on met5                                     one-instance top
+lyssa_cabac.v                scan-inserted netlist, without fill, decap and   proved equal to the RTL with scan
+                             tap cells                                        held off; timed with its SPEF
+lyssa_cabac.spef             parasitics extracted with the platform's rules   timed with the netlist
+lyssa_cabac_slow.lib         timing model of mode func at ss, 1.60 V, 100 C   port paths against the flat netlist
+lyssa_cabac_fast.lib         timing model of mode func at ff, 1.95 V, -40 C   port paths against the flat netlist
+lyssa_cabac_shift_slow.lib   timing model of mode shift at ss                 port paths against the flat netlist
+lyssa_cabac_shift_fast.lib   timing model of mode shift at ff                 port paths against the flat netlist
+lyssa_cabac_func.sdc         mission-mode constraints, port budgets resolved  used by the checks above
+lyssa_cabac_shift.sdc        shift-mode constraints, port budgets resolved    used by the checks above
+lyssa_cabac_pins.csv         pin order: pin, direction, edge, layer, centre   against the LEF and the GDS
+============================ ================================================ =================================
+
+Each timing model is written from its mode's constraints in a session with
+only its corner loaded and without the SDC's driving cells, which the model
+would otherwise count into every arc. The shift models differ from the
+mission-mode ones where case analysis turns off the register reset's paths,
+which made the AXI4-Lite readies up to 0.97 ns pessimistic in mode shift at
+the slow corner when the mission-mode model stood in.
+
+The models' setup and hold arcs hold the block's derates: the late cell
+derate of 1.113 (5% OCV and 6% aging), 1.166 on the SRAMs and the early
+derate of 0.95. The aging derate for hold (1.0815 on clock cells) is covered,
+since the late derate of 1.113 applies to the clock cells too. The models'
+clock-to-output arcs are written without derates, so the chip's timing run
+must apply ``set_timing_derate -cell_delay -late 1.113`` and ``-early 0.950``
+to the ``lyssa_cabac`` cell, as to its own cells; a cell derate reaches only
+the delay arcs of a model. Left without it, the outputs come out up to
+496 ps optimistic at the slow corner.
+
+The port budgets of the SDCs count from the mean clock arrival at the block's
+port registers, which the constraints name with ``-reference_pin``. These
+SDCs serve the netlist with its SPEF. A top that holds a timing model has no
+such pins, and the chip's own constraints time the ports there. The hand-off
+check replaces each reference by that register's clock arrival, taken from the
+netlist, to time the model under the block's budgets. The reset pins' bound
+of 5.0 ns to their synchronizers ignores clock latency, which a model's arc
+cannot hold, so the chip treats ``rst_n`` and ``axil_rst_n`` as asynchronous
+inputs and the bound is met inside the block.
+
+The SPEF is extracted once, with the platform's rules, and serves both
+corners; the sign-off command extracts its own parasitics for each corner.
+
+The results of ``make handoff-check`` on the release views are given in the
 following table.
 
-============================ ================================================
-File                         Contents
-============================ ================================================
-lyssa_cabac.gds              layout, with the SRAMs merged and port shapes on
-                             the drawing datatype
-lyssa_cabac.lef              abstract, with every used layer blocked over the
-                             die, signal pins on met2 and met3 and the supply
-                             pins on met5
-lyssa_cabac.v                scan-inserted netlist, without fill, decap and
-                             tap cells
-lyssa_cabac.spef             parasitics extracted with the platform's rules
-lyssa_cabac_slow.lib         timing model at ss, 1.60 V, 100 C
-lyssa_cabac_fast.lib         timing model at ff, 1.95 V, -40 C
-lyssa_cabac_func.sdc         mission-mode constraints, port budgets resolved
-lyssa_cabac_shift.sdc        shift-mode constraints, port budgets resolved
-lyssa_cabac_pins.csv         pin order: pin, direction, edge, layer, centre
-============================ ================================================
+============== ======================================================================
+Item           Result
+============== ======================================================================
+views          11 of 11 present, all matching the MD5 list
+pins           243 pins alike in LEF, pin order and GDS within 5 nm; LEF size equals
+               the GDS boundary, 2,925.14 x 1,958.40 um
+top            block placed from LEF and model in a one-instance top, 241 of 241
+               signal pins reachable, at each corner
+ports, slow    900 port slacks of both modes compared, model within 16 ps of the
+               netlist (tolerance 50 ps); worst port setup +1.042 ns, hold +0.494 ns;
+               the 4 reset bounds listed, not compared
+ports, fast    900 compared, within 15 ps; worst port setup +4.533 ns, hold +0.082 ns
+netlist slack  with the hand-off SPEF, func setup +0.580 ns and hold +0.453 ns at ss,
+               hold +0.082 ns at ff; shift setup +1.396 ns at ss
+============== ======================================================================
 
-The timing models are written from the mission-mode constraints, so they carry
-the late cell derate of 1.113 (5% OCV and 6% aging), 1.166 on the SRAMs, and
-the early derate of 0.95. The aging derate for hold (1.0815 on clock cells) is
-covered, since the models apply the larger late derate to the clock cells too. Each model is written in a session with
-only its corner loaded and without the SDC's driving cells, which the model
-would otherwise count into every arc. The port budgets of the SDCs refer to
-the mean clock arrival at the block's registers, which the constraints name as
-a reference pin. The figures of the SRAM paths rest on typical-only views and
-are estimates.
+The netlist's slack with the hand-off SPEF is 0.142 ns below the sign-off
+command's +0.722 ns for func setup at ss, because the two extract the wires
+with different rules; it is above it for hold at ff (+0.082 against
++0.067 ns). The check fails on a LEF with one pin moved by 0.46 um and on a
+slow model with one setup arc removed (run 010).

@@ -882,8 +882,8 @@ u_input.u_coef_buffer    32x256    479.78 x 397.50   west centre  MY     50.14, 
 u_context.u_table0       8x1024    455.30 x 446.46   upper centre R0     773.26, 1,237.94
 u_context.u_table1       8x1024    455.30 x 446.46   lower centre MX     773.26, 265.04
 u_packer.u_out_fifo      32x256    479.78 x 397.50   south centre MX     1,268.68, 50.88
-u_context.u_mn_i         32x512    683.10 x 416.54   southeast    MX     2,231.00, 10.88
-u_context.u_mn_pb        32x512    683.10 x 416.54   east centre  R0     2,231.00, 764.16
+u_context.u_mn_i         32x512    683.10 x 416.54   southeast    MX     2,231.92, 10.88
+u_context.u_mn_pb        32x512    683.10 x 416.54   east centre  R0     2,231.92, 764.16
 ======================== ========= ================= ============ ====== ===================
 
 The macros have the pins of port 0 on their south and west faces and those of
@@ -1148,34 +1148,40 @@ hold margin of 0.15 ns, before it legalizes.
 Insertion delay and skew are plain slow-corner delays from each clock pin to
 every flop and SRAM clock pin of both clocks, without the OCV and aging
 derates, which the timing checks apply on top. The targets and the routed
-results with extracted wires (run 006) are listed in the following table.
+results with extracted wires (run 010) are listed in the following table.
 
 ================================== =============================== ===========================
 Target                             Value                           Routed
 ================================== =============================== ===========================
-Insertion delay, slow              3.5 ns at most                  2.864 ns
-Skew across both clocks, slow      0.7 ns at most                  0.519 ns
+Insertion delay, slow              3.5 ns at most                  2.884 ns
+Skew across both clocks, slow      0.7 ns at most                  0.527 ns
 Clock transition                   0.5 ns at every corner (SDC)    met (sign-off electrical)
-Clock pin slew, typical            150 ps at most                  125.7 ps (sign-off clocks)
-Port path registers                within 3% of the period or      0.327 ns (sign-off clocks)
+Clock pin slew, typical            150 ps at most                  126.5 ps (sign-off clocks)
+Port path registers                within 3% of the period or      0.333 ns (sign-off clocks)
                                    500 ps of the mean arrival
-Trunk                              met3 and met4 at twice the      223 segments, none off
+Trunk, clk                         met3 and met4 at twice the      239 segments, none off
                                    least width and spacing         the rule
+Trunk, axil_clk                    the same                        69 segments, none off
+                                                                   the rule
 ================================== =============================== ===========================
 
-The mean arrivals are 2.529 ns at the flops of ``clk``, 2.555 ns at the SRAM
-clock pins and 2.635 ns at the flops of ``axil_clk``. The trunk has 3,728 um
-of met3 and 2,528 um of met4, and 56 um of met1 and met2 in 49 pin accesses.
-In run 004 one SRAM clock pin, clk1 of ``u_context.u_mn_i``, whose port is
-unused, saw 223 ps at the typical corner; sign-off counts the flops only.
+The mean arrivals are 2.537 ns at the flops of ``clk``, 2.560 ns at the SRAM
+clock pins and 2.536 ns at the flops of ``axil_clk``, whose 183 flops lie
+between 2.518 and 2.539 ns. The trunk of ``clk`` has 3,752 um of met3 and
+2,517 um of met4, that of ``axil_clk`` 678 um of met3 and 182 um of met4, and
+every piece of met1 or met2 is a pin access of 13.2 um or less. In run 004
+one SRAM clock pin, clk1 of ``u_context.u_mn_i``, whose port is unused, saw
+223 ps at the typical corner; sign-off counts the flops only.
 
 7.6 Checks
 ----------
 
-``make check-trunk`` lists each trunk segment with its layer and width, and
-fails on a segment of met3 or met4 under twice the least width, on another
-layer past a pin access of 15 um, or on a trunk rule under twice the least
-spacing. ``make clock-report`` extracts the routed layout and fails beyond
+``make check-trunk`` lists each trunk segment of both clocks with its layer
+and width, and fails on a segment of met3 or met4 under twice the least
+width, on another layer past a pin access of 15 um, on a trunk rule under
+twice the least spacing, or on a tap fewer than two buffer levels from its
+pin. On the layout of run 006, whose ``axil_clk`` had no trunk, it failed
+with no tap and 61 segments off the rule. ``make clock-report`` extracts the routed layout and fails beyond
 the insertion and skew targets. ``make derated-timing`` times setup and hold
 in both modes at both corners, setup with the SDC's late derate of 1.113
 (5% OCV and 6% aging) and hold with a late derate of 1.0815 (5% OCV and 3%
@@ -1327,13 +1333,67 @@ At the placement density of section 6.6 (run 006) the worst setup slack at
 placement is +0.945 ns at the slow corner, from ``u_context.head_word[95]`` to
 ``u_context.s1_state1[2]`` through 26 cells, with the initializer's product
 next at +0.986 ns, and the worst hold slack is +0.113 ns at the fast corner.
-On the routed layout of run 006 sign-off gives a setup slack of +0.749 ns in
-func and +1.251 ns in shift at the slow corner, and a hold slack of
-+0.059 ns in both modes at the fast corner.
+On the routed release layout (run 010) sign-off gives a setup slack of
++0.722 ns in func, from ``u_context.head_word[99]`` to
+``u_context.s1_state1[4]``, and +1.263 ns in shift at the slow corner, and a
+hold slack of +0.067 ns in both modes at the fast corner, from
+``syn_data[49]`` to ``u_input.in_word1[49]``. With the hold derate for aging
+on the clock cells, the project's own report gives +1.039 ns of setup in func
+and +1.438 ns in shift at the slow corner, and +0.117 ns of hold at the fast
+corner (run 010). Run 006 gave +0.749 ns, +1.251 ns and +0.059 ns.
 
 An earlier placement failed by 1.067 ns on a path from the core reset
 synchronizer through the reset tree to ``syn_ready``, which was gated by the
 reset. ``syn_ready`` now comes straight from a register (run 002).
+
+9.6 SRAM margin
+---------------
+
+The SRAM views are typical only (1.8 V, 25 C), and the constraints time them
+at the slow corner with a late derate of 1.166, against 1.113 for the cells.
+The kit's own cells slow down far more from the typical corner to ss,
+1.60 V, 100 C: by 1.31 to 1.92 on a delay and by 2.04 to 2.24 on a setup
+time, at a slew of 0.15 ns and a load of 10 fF. ``make sram-margin`` therefore
+times the routed layout with the late derate of the macro arcs alone raised
+until the first path of each class fails. Read paths scale the macro's clock
+to read data arc, and paths into the macro scale its setup check. The
+factors of the release layout (run 010) are listed in the following table.
+
+=========== ========= ======= =============== ============== ===========
+Class       Macro     Paths   Slack at 1.166  Fails at       Over kit
+                              (ns)            (factor)       ratio
+=========== ========= ======= =============== ============== ===========
+read data   32x512    128     3.562           9.17           4.8
+read data   8x1024    28      3.887           10.63          5.5
+read data   32x256    64      4.413           13.27          6.9
+enable      32x512    8       6.348           62.80          28.1
+address     32x512    54      7.107           70.17          31.4
+address     8x1024    36      7.279           71.84          32.1
+enable      8x1024    6       7.421           73.22          32.8
+enable      32x256    4       8.523           83.92          37.5
+data        8x1024    14      9.157           90.08          40.3
+data        32x512    128     9.841           96.71          43.3
+mask        32x512    8       10.113          99.36          44.5
+address     32x256    32      10.523          103.34         46.2
+data        32x256    64      11.188          109.79         49.1
+mask        32x256    4       11.530          113.11         50.6
+=========== ========= ======= =============== ============== ===========
+
+The write masks of the 8x1024 macros are tied. The kit ratio is 1.922 for
+read data, the largest delay ratio, and 2.235 for the other classes, the
+largest setup ratio.
+
+Every factor lies well above the kit's ratios, so no SRAM path was shortened.
+The tightest are the read paths of the 32x512 macros, where read data from
+``u_binarizer.u_top_line0`` crosses 1,387 um to ``u_binarizer.u_front``; a
+register beside the read port would raise the factor to about 13 for one
+cycle of read latency. The margin is a stated risk, not a pass, because the
+macros' slow-corner behaviour is not characterized: their output drive and
+slew at that corner are not scaled, and the worst slew at a macro input,
+0.66 ns, lies far outside the 0.04 ns of their setup and hold tables, which
+are flat and so extrapolated. Hold into the macros at the fast corner keeps
+0.155 ns with their own hold times taken as zero (8x1024, from
+``u_context.u_fill.read_pair[6]`` to ``addr1[7]`` of ``u_context.u_table0``).
 
 10 Size and throughput budgets
 ==============================
@@ -1390,7 +1450,7 @@ u_regs          about 1,500  as planned
 
 After scan insertion, placement repair and the scan enable tree, 49,587 cells
 are placed (taps aside) in run 002. The corrected planned size is therefore
-about 50,000 placed cells, and the routed layout holds 51,899 (run 006). The
+about 50,000 placed cells, and the routed layout holds 52,047 (run 010). The
 locked bar of 72,000 synthesized cells is met.
 
 
@@ -1775,6 +1835,39 @@ all eight chains pass: six of 1,508 flops, chain 6 of 1,504 and chain 7 of
 A copy of the layout with the scan inputs of two flops swapped failed on
 chains 0 and 4, and a chain report with two lengths off by one failed on
 those two chains, each shifting as a chain of its true length.
+
+11.11 Equivalence
+-----------------
+
+Three netlists are proved equal to the RTL by the equivalence tool, which
+compares every output and every macro input pin from any start state of the
+registers, without pairing them one to one. The proofs are listed in the
+following table.
+
+===================== ========================================= ==================== ======
+Target                Netlist                                   Held off             Run
+===================== ========================================= ==================== ======
+equivalence           synthesized                               none                 CI
+equivalence-placed    after global placement, chains stitched   scan_en, scan_mode   CI
+equivalence-routed    the routed netlist that the hand-off      scan_en, scan_mode   sign-off
+                      target writes, with tree, balance, hold
+                      and repair buffers and diodes
+===================== ========================================= ==================== ======
+
+The scan outputs are taken off both sides. On the layout of run 009 the
+routed proof compared 1,878 points, 80 outputs, 418 macro input pins and
+1,380 register inputs, and let off 78 cells that only load a net, the
+diodes among them. A copy of the routed netlist with one nand2_1 changed to a
+nor2_1 failed it, with a difference at ``u_packer.u_out_fifo.u_macro.din0[6]``.
+
+The sign-off command's own check of the layout left 16 of its 32,717 compare
+points to 20,000 cycles of random simulation in run 006: the next states of
+``u_context.u_init.product[7]`` to ``[10]`` and of ``u_input.s2_count[n][1]``
+to ``[n][3]`` for n = 0 to 3. In the release run (run 010) it left 15, the
+same without ``u_input.s2_count[1][3]``. The routed proof does not take
+registers as compare points of their own, so it covers these registers
+through their effect on every output and macro pin, which it proves, and not
+one by one.
 
 12 Reference model
 ==================
