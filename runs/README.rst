@@ -21,6 +21,8 @@ Run   Stage reached   WNS     TNS    Hold   Overflow   DRC       Area (um2)
 006   sign-off        +0.749  0      +0.059 0          0         2,539,660
 007   CI, hand-off    n/a     n/a    n/a    n/a        n/a       n/a
 008   bench, mutants  n/a     n/a    n/a    n/a        n/a       n/a
+009   GDS             +0.722  0      +0.067 0          0         2,540,418
+010   sign-off        +0.722  0      +0.067 0          0         2,540,418
 ===== =============== ======= ====== ====== ========== ========= ============
 
 Area is the instances' area (cells and macros) in run 001, and cell area after
@@ -33,3 +35,9 @@ Runs 005 and 006 give the sign-off command's cell area plus macro area. Run
 full reroute before detailed routing and the jointly balanced clock taps.
 Run 007 is CI from a clean clone and the hand-off views of run 006's layout.
 Run 008 is the bench with better tests for the surviving mutants.
+Run 009 gives ``axil_clk`` its trunk, fixes the outline and adds the trunk
+repair, the routed-netlist proof and the SRAM margin; its slack is from
+the sign-off command's slack, electrical, clocks, placement and routing
+checks alone, and its DRC column is the router's count. Run 010 is the
+release run: ``make signoff`` and ``.ci/run`` from clean clones of commit
+8edf70b.
