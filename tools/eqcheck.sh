@@ -47,6 +47,18 @@ else
   cp "$netlist" "$work/in/net.v"
 fi
 
+# Spare cells (instances named spare_*) are let off by name: their outputs
+# are open and their inputs tied, and they are not in the RTL. Spares that
+# an ECO put to use are named in EQUIV_SPARES_USED and stay.
+used=" ${EQUIV_SPARES_USED:-} "
+awk -v used="$used" '
+  /^ *sky130_fd_sc_hd__[a-z0-9_]+ spare_[0-9]+_/ && index(used, " " $2 " ") == 0 { skip = 1; count++ }
+  !skip { print }
+  skip && /\);/ { skip = 0 }
+  END { print count + 0 > "/dev/stderr" }' "$work/in/net.v" > "$work/in/net_free.v" 2> "$work/in/spares.count"
+mv "$work/in/net_free.v" "$work/in/net.v"
+echo "eqcheck.sh: $(cat "$work/in/spares.count") spare cells let off by name"
+
 lib_flags=""
 lib_list=""
 for lib in $libs; do
