@@ -32,6 +32,7 @@ set chain_clocks     {clk clk clk clk clk clk clk axil_clk}
 set signal_layers    {met1 met2 met3 met4}
 set corner_free      0.2
 set widest_tree_net  64
+set spare_reach      [expr {[info exists ::env(LYSSA_SPARE_REACH)] ? $::env(LYSSA_SPARE_REACH) : 250.0}]
 
 set sram_places {
   u_binarizer.u_top_line0 northwest
@@ -498,8 +499,10 @@ if {$stage ne "floorplan"} {
   if {$left_out} {
     fail "$left_out of [dict size $scan_flops] scan flops are in no chain or in several"
   }
+  # spare flops stay off the chains
   set plain 0
   foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[regexp {^sky130_fd_sc_hd__e?df} [[$inst getMaster] getName]]} { incr plain }
   }
   if {$plain} {
@@ -533,6 +536,69 @@ if {$stage ne "floorplan"} {
     fail "a net of the scan_en tree has $widest pins, over $widest_tree_net"
   } else {
     pass "scan_en reaches $reached scan enables, at most $widest pins a net"
+  }
+}
+
+# ===========================================================================
+# Spare cells
+# ===========================================================================
+
+# Every logic cell has a spare cluster within reach, each cluster holds the
+# whole mix behind its own tie cell, and no spare is on a scan chain.
+if {$stage in {global placed}} {
+  set clusters [dict create]
+  set logic {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[regexp {^spare_(\d+)_(\w+?)(_\d+)?$} $name -> cluster kind]} {
+      dict lappend clusters $cluster $kind
+      if {$kind eq "tie"} {
+        dict set anchors $cluster [box_um [$inst getBBox]]
+      }
+      continue
+    }
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    if {[regexp {__(fill|decap|tapvpwrvgnd|diode)_} $master]} continue
+    lappend logic [box_um [$inst getBBox]]
+  }
+  set mix [lsort [concat tie [setting LYSSA_SPARE_CELLS]]]
+  set places {}
+  dict for {cluster kinds} $clusters {
+    if {[lsort $kinds] ne $mix} {
+      fail "spare cluster $cluster holds [lsort $kinds], not $mix"
+    }
+    if {![dict exists $anchors $cluster]} continue
+    lassign [dict get $anchors $cluster] x0 y0 x1 y1
+    lappend places [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
+  set farthest 0.0
+  foreach box $logic {
+    lassign $box x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set least Inf
+    foreach place $places {
+      set distance [expr {hypot([lindex $place 0] - $x, [lindex $place 1] - $y)}]
+      if {$distance < $least} { set least $distance }
+    }
+    if {$least > $farthest} { set farthest $least }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL"} continue
+      if {[string match scan* [[$iterm getNet] getName]]} {
+        fail "spare [$inst getName] is on scan net [[$iterm getNet] getName]"
+      }
+    }
+  }
+  if {[dict size $clusters] == 0} {
+    fail "the layout holds no spare cells"
+  } elseif {$farthest > $spare_reach} {
+    fail [format "a logic cell lies %.0f um from its nearest spare cluster, over %.0f" $farthest $spare_reach]
+  } else {
+    pass [format "%d spare clusters, every logic cell within %.0f um of one" [dict size $clusters] $farthest]
   }
 }
 

@@ -1,0 +1,145 @@
+# ---------------------------------------------------------------------------
+# spares.tcl: spare cell clusters over the logic
+# ---------------------------------------------------------------------------
+
+source $::env(LYSSA_ROOT)/flow/place.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# ===========================================================================
+# Logic cells
+# ===========================================================================
+
+# Core cells with a function: taps, fill and decap carry none.
+set points {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  if {[regexp {__(fill|decap|tapvpwrvgnd|diode)_} [$master getName]]} continue
+  set box [$inst getBBox]
+  lappend points [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# ===========================================================================
+# Cluster places
+# ===========================================================================
+
+# A grid over the core at the pitch given. Each square that holds logic gets
+# one cluster, at the logic cell nearest the square's centre, so that no
+# cluster lands on a macro. A square of 300 um keeps every cell of it within
+# 212 um of the centre.
+set pitch $::env(LYSSA_SPARE_PITCH)
+set core  [$block getCoreArea]
+set x0 [um [$core xMin]]
+set y0 [um [$core yMin]]
+set columns [expr {int(ceil(([um [$core xMax]] - $x0) / $pitch))}]
+set rows    [expr {int(ceil(([um [$core yMax]] - $y0) / $pitch))}]
+
+set squares [dict create]
+foreach point $points {
+  lassign $point x y
+  set key [list [expr {int(($x - $x0) / $pitch)}] [expr {int(($y - $y0) / $pitch)}]]
+  dict lappend squares $key $point
+}
+
+set anchors {}
+foreach key [lsort [dict keys $squares]] {
+  lassign $key column row
+  set centre_x [expr {$x0 + ($column + 0.5) * $pitch}]
+  set centre_y [expr {$y0 + ($row + 0.5) * $pitch}]
+  set best {}
+  set least Inf
+  foreach point [dict get $squares $key] {
+    lassign $point x y
+    set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+    if {$distance < $least} {
+      set least $distance
+      set best $point
+    }
+  }
+  lappend anchors $best
+}
+
+# Squares that are mostly macro leave some logic far from their cluster.
+# The farthest cell then gets a cluster of its own, until every cell lies
+# within the reach given, which stays under the targeted 250 um by the
+# distance that legalization can move a cluster.
+set reach $::env(LYSSA_SPARE_REACH)
+set nearest {}
+foreach point $points {
+  lassign $point x y
+  set least Inf
+  foreach anchor $anchors {
+    set least [expr {min($least, hypot($x - [lindex $anchor 0], $y - [lindex $anchor 1]))}]
+  }
+  lappend nearest $least
+}
+while {1} {
+  set farthest [tcl::mathfunc::max {*}$nearest]
+  if {$farthest <= $reach} break
+  set anchor [lindex $points [lsearch -exact -real $nearest $farthest]]
+  lappend anchors $anchor
+  lassign $anchor ax ay
+  set nearest [lmap point $points least $nearest {
+    expr {min($least, hypot([lindex $point 0] - $ax, [lindex $point 1] - $ay))}
+  }]
+}
+
+# ===========================================================================
+# Clusters
+# ===========================================================================
+
+# Each cluster holds one tie cell, whose low output holds every input of the
+# spares, and the cells of the mix side by side in one row. Outputs stay
+# open. The flop is left free of dont_touch, which the tree builder cannot
+# take on a flop.
+set tie    [$db findMaster sky130_fd_sc_hd__conb_1]
+set site   [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+set count  0
+set spares {}
+foreach anchor $anchors {
+  lassign $anchor x y
+  set prefix [format spare_%02d $count]
+  set low [odb::dbNet_create $block ${prefix}_low]
+  set tie_inst [odb::dbInst_create $block $tie ${prefix}_tie]
+  $tie_inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $tie_inst setPlacementStatus PLACED
+  [$tie_inst findITerm LO] connect $low
+  lappend spares ${prefix}_tie
+  set offset [expr {[um [$tie getWidth]] + 2 * $site}]
+
+  set index 0
+  foreach name $::env(LYSSA_SPARE_CELLS) {
+    set master [$db findMaster sky130_fd_sc_hd__$name]
+    if {$master eq "NULL"} {
+      error "spares: no cell sky130_fd_sc_hd__$name"
+    }
+    set inst [odb::dbInst_create $block $master ${prefix}_${name}_$index]
+    $inst setLocation [expr {round(($x + $offset) * $units)}] [expr {round($y * $units)}]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      if {[$iterm isInputSignal] && ![string match *diode* $name]} {
+        $iterm connect $low
+      }
+    }
+    lappend spares [$inst getName]
+    set offset [expr {$offset + [um [$master getWidth]] + $site}]
+    incr index
+  }
+  incr count
+}
+global_connect
+
+foreach name $spares {
+  if {[string match *df* $name]} continue
+  set_dont_touch [get_cells $name]
+}
+set_dont_touch [get_nets spare_*_low]
+puts "spares: $count clusters of [llength $::env(LYSSA_SPARE_CELLS)] cells and a tie cell at a pitch of $pitch um, [llength $spares] cells"
