@@ -31,7 +31,7 @@ GLOBAL_DEF    := $(BUILD)/$(TOP)_global.def
 PLACED_DEF    := $(BUILD)/$(TOP)_placed.def
 
 FLOORPLAN_HOOKS := $(CONFIG) flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
-PLACE_HOOKS     := flow/scan_stitch.tcl flow/place.tcl
+PLACE_HOOKS     := flow/scan_stitch.tcl flow/spares.tcl flow/place.tcl
 
 # The flow's own synthesis step is held back: the netlist comes from the
 # synthesis rule below. The flow's make would also start a stage over when a
@@ -128,7 +128,7 @@ $(BUILD)/reports/place_timing.rpt: $(PLACED_DEF) scripts/report_timing.tcl $(FUN
 # ===========================================================================
 
 CTS_HOOKS   := flow/cts_trunk.tcl flow/cts_repair.tcl flow/place.tcl
-ROUTE_HOOKS := flow/route.tcl flow/antennas.tcl flow/trunk_repair.tcl scripts/check_trunk.py scripts/nets_near.py
+ROUTE_HOOKS := flow/route.tcl flow/antennas.tcl flow/decap.tcl flow/trunk_repair.tcl scripts/check_trunk.py scripts/nets_near.py
 
 CTS_DEF   := $(BUILD)/$(TOP)_cts.def
 FINAL_DEF := $(BUILD)/$(TOP)_final.def

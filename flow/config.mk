@@ -77,9 +77,19 @@ export LYSSA_SCAN_CHAINS             = 8
 # at 0.45 one still did, and at 0.40 none, with at most 0.1% of the die
 # above the detailed router's capacity in place of 1.2% (run 006).
 export PLACE_DENSITY          = 0.40
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_DETAIL_PLACE_TCL   = $(FLOW_HOOKS)/place.tcl
+export GPL_KEEP_OVERFLOW      = 0
+
+# Spare cell clusters once the logic has its place and its repair buffers,
+# ahead of legalization: one in each 300 um square of the core that holds
+# logic and more until every logic cell has one within 220 um, with a mix
+# for likely fixes
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_HOOKS)/spares.tcl
+export LYSSA_SPARE_PITCH     = 300
+export LYSSA_SPARE_REACH     = 220
+export LYSSA_SPARE_CELLS     = nand2_2 nand2_2 nor2_2 nor2_2 inv_2 inv_2 mux2_2 a21oi_2 o21ai_2 xor2_2 dfrtp_2 clkbuf_4 diode_2 diode_2
 
 export TNS_END_PERCENT = 100
 export OR_SEED         = 1
@@ -117,5 +127,12 @@ export HOLD_SLACK_MARGIN      = 0.15
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_HOOKS)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/antennas.tcl
 export SKIP_ANTENNA_REPAIR   = 1
+# Decoupling cells fill the free rows ahead of detailed routing, whole near
+# the clock trunk, the clock gates and the SRAM supply pins and with 4 sites
+# kept free at the end of each gap elsewhere for antenna repair
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_HOOKS)/decap.tcl
+export LYSSA_DECAP_CELLS     = decap_12 decap_8 decap_6 decap_4 decap_3
+export LYSSA_DECAP_NEAR      = 20
+export LYSSA_DECAP_RESERVE   = 4
 export POST_DETAIL_ROUTE_TCL = $(FLOW_HOOKS)/trunk_repair.tcl
 export LYSSA_DIODE           = sky130_fd_sc_hd__diode_2

@@ -277,7 +277,17 @@ if {$clk_mean - $register_mean > $step / 2} {
 # ===========================================================================
 
 report_clock_skew
-repair_timing_helper
+
+# Setup by sizes, pin swaps and removed buffers first: on release 1.0 the
+# full repair met every end by sizing in its first step and then still
+# added about 3,000 buffers to keep slack in hand beyond the clock.
+# Buffering comes in only where an end still misses.
+repair_timing -setup -setup_margin 0 -sequence sizeup,swap -repair_tns 100 \
+  -match_cell_footprint -verbose
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -match_cell_footprint -verbose
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
