@@ -7,6 +7,7 @@ module lyssa_binarizer #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // elements from the input stage
   input  logic         elem_valid,
@@ -114,6 +115,7 @@ module lyssa_binarizer #(
   lyssa_binarizer_front u_front (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .elem_valid       (elem_valid),
     .elem_ready       (elem_ready),
     .elem_word        (elem_word),
@@ -233,6 +235,7 @@ module lyssa_binarizer #(
   lyssa_binarizer_levels u_levels (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .range_push     (range_push),
     .range_full     (range_full),
     .range_base     (range_base),
@@ -275,6 +278,7 @@ module lyssa_binarizer #(
   lyssa_binarizer_emit u_emit (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .job_valid      (job_valid),
     .job_full       (job_full),
     .job_kind       (job_kind),
@@ -317,6 +321,7 @@ module lyssa_binarizer #(
   ) u_pack (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .space_ok       (space_ok),
     .lane_count     (lane_count),
     .lane_type      (lane_type),

@@ -5,6 +5,7 @@
 module lyssa_binarizer_emit (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // jobs
   input  logic         job_valid,
@@ -87,13 +88,49 @@ module lyssa_binarizer_emit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (job_valid) begin
-      q_kind[q_wr]  <= job_kind;
-      q_count[q_wr] <= job_count;
-      q_ctx[q_wr]   <= job_ctx;
-      q_data[q_wr]  <= job_data;
-      q_aux[q_wr]   <= job_aux;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_queue
+    logic load;
+    logic data_clk;
+    logic low_clk;
+    logic high_clk;
+
+    assign load = job_valid && (q_wr == PTR'(i));
+
+    // job entry clock gates
+    lyssa_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    lyssa_clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    lyssa_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      q_data[i] <= job_data;
+    end
+
+    always_ff @(posedge low_clk) begin
+      q_kind[i]       <= job_kind;
+      q_count[i]      <= job_count;
+      q_ctx[i][47:0]  <= job_ctx[47:0];
+    end
+
+    always_ff @(posedge high_clk) begin
+      q_ctx[i][79:48] <= job_ctx[79:48];
+      q_aux[i]        <= job_aux;
     end
   end
 

@@ -5,6 +5,7 @@
 module lyssa_binarizer_front (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // elements from the input stage
   input  logic         elem_valid,
@@ -203,13 +204,46 @@ module lyssa_binarizer_front (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (elem_ready && elem_valid) begin
-      el_word <= elem_word;
-      el_pcm  <= elem_pcm;
-      el_map  <= elem_map;
-      el_base <= elem_base;
-    end
+  logic el_load;
+  logic el_word_clk;
+  logic el_map_clk;
+  logic el_tag_clk;
+
+  assign el_load = elem_ready && elem_valid;
+
+  // element register clock gates
+  lyssa_clock_gate u_el_word_gate (
+    .clk         (clk),
+    .enable      (el_load),
+    .test_enable (scan_en),
+    .gated_clk   (el_word_clk)
+  );
+
+  lyssa_clock_gate u_el_map_gate (
+    .clk         (clk),
+    .enable      (el_load),
+    .test_enable (scan_en),
+    .gated_clk   (el_map_clk)
+  );
+
+  lyssa_clock_gate u_el_tag_gate (
+    .clk         (clk),
+    .enable      (el_load),
+    .test_enable (scan_en),
+    .gated_clk   (el_tag_clk)
+  );
+
+  always_ff @(posedge el_word_clk) begin
+    el_word <= elem_word;
+  end
+
+  always_ff @(posedge el_map_clk) begin
+    el_map <= elem_map;
+  end
+
+  always_ff @(posedge el_tag_clk) begin
+    el_pcm  <= elem_pcm;
+    el_base <= elem_base;
   end
 
   logic [3:0] kind;
@@ -693,12 +727,38 @@ module lyssa_binarizer_front (
     end else if (pf_busy && line_rd_en) begin
       line_rd_addr <= {pf_col, pf_row};
     end
-    if (rd_tag2[2]) begin
-      if (rd_tag2[0]) begin
-        pf_rec[rd_tag2[1]][R_BITS-1:64] <= line_rd_q[R_BITS-65:0];
-      end else begin
-        pf_rec[rd_tag2[1]][63:0] <= line_rd_q;
-      end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_pf_rec
+    logic low_load;
+    logic high_load;
+    logic low_clk;
+    logic high_clk;
+
+    assign low_load  = rd_tag2[2] && !rd_tag2[0] && (rd_tag2[1] == 1'(i));
+    assign high_load = rd_tag2[2] && rd_tag2[0] && (rd_tag2[1] == 1'(i));
+
+    // record half clock gates
+    lyssa_clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (low_load),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    lyssa_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (high_load),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      pf_rec[i][63:0] <= line_rd_q;
+    end
+
+    always_ff @(posedge high_clk) begin
+      pf_rec[i][R_BITS-1:64] <= line_rd_q[R_BITS-65:0];
     end
   end
 
@@ -716,14 +776,56 @@ module lyssa_binarizer_front (
     end
   end
 
+  logic wr_load;
+  logic wr_low_clk;
+  logic wr_high_clk;
+  logic wr_data_clk;
+
+  assign wr_load = finalize || wr_second;
+
+  // write record clock gates
+  lyssa_clock_gate u_wr_low_gate (
+    .clk         (clk),
+    .enable      (finalize),
+    .test_enable (scan_en),
+    .gated_clk   (wr_low_clk)
+  );
+
+  lyssa_clock_gate u_wr_high_gate (
+    .clk         (clk),
+    .enable      (finalize),
+    .test_enable (scan_en),
+    .gated_clk   (wr_high_clk)
+  );
+
+  lyssa_clock_gate u_wr_data_gate (
+    .clk         (clk),
+    .enable      (wr_load),
+    .test_enable (scan_en),
+    .gated_clk   (wr_data_clk)
+  );
+
+  always_ff @(posedge wr_low_clk) begin
+    wr_rec[63:0] <= rec_bottom[63:0];
+  end
+
+  always_ff @(posedge wr_high_clk) begin
+    wr_rec[R_BITS-1:64] <= rec_bottom[R_BITS-1:64];
+  end
+
+  always_ff @(posedge wr_data_clk) begin
+    if (finalize) begin
+      line_wr_data <= rec_bottom[63:0];
+    end else begin
+      line_wr_data <= {{(128 - R_BITS){1'b0}}, wr_rec[R_BITS-1:64]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (finalize) begin
-      wr_rec       <= rec_bottom;
       line_wr_addr <= {pos_x, sl_mbaff && pos_bottom, 1'b0};
-      line_wr_data <= rec_bottom[63:0];
     end else if (wr_second) begin
       line_wr_addr <= {line_wr_addr[8:1], 1'b1};
-      line_wr_data <= {{(128 - R_BITS){1'b0}}, wr_rec[R_BITS-1:64]};
     end
   end
 
@@ -967,59 +1069,242 @@ module lyssa_binarizer_front (
   assign step_tail  = go && !el_pcm && (kind == KIND_TAIL) && (el_phase == 3'd0);
   assign step_block = go && !el_pcm && (kind == KIND_BLOCK);
 
-  always_ff @(posedge clk) begin
-    // finalize the previous macroblock, then clear
-    if (step_mb && (el_phase == PH_START0)) begin
-      if (mb_open) begin
-        if (!sl_mbaff) begin
-          left_rec[0] <= rec_right;
-        end else if (pos_bottom) begin
-          left_rec[0] <= top_right;
-          left_rec[1] <= rec_right;
-        end else begin
-          top_right <= rec_right;
+  // -------------------------------------------------------------------------
+  // Neighbor records
+  // -------------------------------------------------------------------------
+
+  logic rec_step;
+  logic left0_load;
+  logic left1_load;
+  logic top_load;
+  logic left0_low_clk;
+  logic left0_high_clk;
+  logic left1_low_clk;
+  logic left1_high_clk;
+  logic top_low_clk;
+  logic top_high_clk;
+
+  // the previous macroblock is finalized at START0
+  assign rec_step   = step_mb && (el_phase == PH_START0) && mb_open;
+  assign left0_load = rec_step && (!sl_mbaff || pos_bottom);
+  assign left1_load = rec_step && sl_mbaff && pos_bottom;
+  assign top_load   = rec_step && sl_mbaff && !pos_bottom;
+
+  // neighbor record clock gates
+  lyssa_clock_gate u_left0_low_gate (
+    .clk         (clk),
+    .enable      (left0_load),
+    .test_enable (scan_en),
+    .gated_clk   (left0_low_clk)
+  );
+
+  lyssa_clock_gate u_left0_high_gate (
+    .clk         (clk),
+    .enable      (left0_load),
+    .test_enable (scan_en),
+    .gated_clk   (left0_high_clk)
+  );
+
+  lyssa_clock_gate u_left1_low_gate (
+    .clk         (clk),
+    .enable      (left1_load),
+    .test_enable (scan_en),
+    .gated_clk   (left1_low_clk)
+  );
+
+  lyssa_clock_gate u_left1_high_gate (
+    .clk         (clk),
+    .enable      (left1_load),
+    .test_enable (scan_en),
+    .gated_clk   (left1_high_clk)
+  );
+
+  lyssa_clock_gate u_top_low_gate (
+    .clk         (clk),
+    .enable      (top_load),
+    .test_enable (scan_en),
+    .gated_clk   (top_low_clk)
+  );
+
+  lyssa_clock_gate u_top_high_gate (
+    .clk         (clk),
+    .enable      (top_load),
+    .test_enable (scan_en),
+    .gated_clk   (top_high_clk)
+  );
+
+  always_ff @(posedge left0_low_clk) begin
+    left_rec[0][63:0] <= sl_mbaff ? top_right[63:0] : rec_right[63:0];
+  end
+
+  always_ff @(posedge left0_high_clk) begin
+    left_rec[0][R_BITS-1:64] <= sl_mbaff ? top_right[R_BITS-1:64] : rec_right[R_BITS-1:64];
+  end
+
+  always_ff @(posedge left1_low_clk) begin
+    left_rec[1][63:0] <= rec_right[63:0];
+  end
+
+  always_ff @(posedge left1_high_clk) begin
+    left_rec[1][R_BITS-1:64] <= rec_right[R_BITS-1:64];
+  end
+
+  always_ff @(posedge top_low_clk) begin
+    top_right[63:0] <= rec_right[63:0];
+  end
+
+  always_ff @(posedge top_high_clk) begin
+    top_right[R_BITS-1:64] <= rec_right[R_BITS-1:64];
+  end
+
+  // -------------------------------------------------------------------------
+  // Neighbor views
+  // -------------------------------------------------------------------------
+
+  logic              view_load;
+  logic              view_low_clk;
+  logic              view_high_clk;
+  logic              av_low_clk;
+  logic              av_high_clk;
+  logic [R_BITS-1:0] av_next;
+
+  assign view_load = step_mb && (el_phase == PH_START1);
+
+  // neighbor view clock gates
+  lyssa_clock_gate u_view_low_gate (
+    .clk         (clk),
+    .enable      (view_load),
+    .test_enable (scan_en),
+    .gated_clk   (view_low_clk)
+  );
+
+  lyssa_clock_gate u_view_high_gate (
+    .clk         (clk),
+    .enable      (view_load),
+    .test_enable (scan_en),
+    .gated_clk   (view_high_clk)
+  );
+
+  lyssa_clock_gate u_av_low_gate (
+    .clk         (clk),
+    .enable      (view_load),
+    .test_enable (scan_en),
+    .gated_clk   (av_low_clk)
+  );
+
+  lyssa_clock_gate u_av_high_gate (
+    .clk         (clk),
+    .enable      (view_load),
+    .test_enable (scan_en),
+    .gated_clk   (av_high_clk)
+  );
+
+  always_ff @(posedge view_low_clk) begin
+    logic [2:0] map_luma;
+    logic       left_field;
+    left_field = left_rec[0][R_FIELD];
+    for (int r = 0; r < 4; r++) begin
+      map_luma = left_luma(sl_mbaff, cur_field, pos_bottom, left_field, 2'(r));
+      lv_cbf[r] <= left_rec[map_luma[2]][R_CBF + int'(map_luma[1:0])];
+    end
+    for (int r = 0; r < 2; r++) begin
+      map_luma = left_luma(sl_mbaff, cur_field, pos_bottom, left_field, 2'(r));
+      lv_mvd[r*24 +: 24] <= left_rec[map_luma[2]][R_MVD + map_luma[1:0]*24 +: 24];
+    end
+    lv_mb    <= left_rec[left_member(sl_mbaff, cur_field, pos_bottom, left_field)][9:0];
+    lv_field <= left_field;
+  end
+
+  always_ff @(posedge view_high_clk) begin
+    logic [2:0] map_luma;
+    logic [1:0] map_chroma;
+    logic       left_field;
+    left_field = left_rec[0][R_FIELD];
+    for (int r = 2; r < 4; r++) begin
+      map_luma = left_luma(sl_mbaff, cur_field, pos_bottom, left_field, 2'(r));
+      lv_mvd[r*24 +: 24] <= left_rec[map_luma[2]][R_MVD + map_luma[1:0]*24 +: 24];
+    end
+    for (int r = 0; r < 2; r++) begin
+      map_luma = left_luma(sl_mbaff, cur_field, pos_bottom, left_field, 2'(r*2));
+      lv_cbp[r]        <= left_rec[map_luma[2]][R_CBP + map_luma[1]];
+      lv_ref[r*4 +: 4] <= left_rec[map_luma[2]][R_REF + map_luma[1]*4 +: 4];
+      map_chroma = left_chroma(sl_mbaff, cur_field, pos_bottom, left_field, r[0]);
+      for (int c = 0; c < 2; c++) begin
+        lv_cac[r*2 + c] <= left_rec[map_chroma[1]][R_CAC + c*2 + map_chroma[0]];
+      end
+    end
+  end
+
+  always_comb begin
+    if (!sl_mbaff) begin
+      av_next = pf_rec[0];
+    end else if (!cur_field) begin
+      av_next = pos_bottom ? wr_rec : pf_rec[1];
+    end else if (!pos_bottom && pf_rec[0][R_FIELD]) begin
+      av_next = pf_rec[0];
+    end else begin
+      av_next = pf_rec[1];
+    end
+  end
+
+  always_ff @(posedge av_low_clk) begin
+    av[63:0] <= av_next[63:0];
+  end
+
+  always_ff @(posedge av_high_clk) begin
+    av[R_BITS-1:64] <= av_next[R_BITS-1:64];
+  end
+
+  // -------------------------------------------------------------------------
+  // Motion vector differences
+  // -------------------------------------------------------------------------
+
+  logic mvd_clear;
+  logic mvd_write;
+
+  assign mvd_clear = step_mb && (el_phase == PH_START0);
+  assign mvd_write = step_pred && ((p_elem == 4'd5) || (p_elem == 4'd6));
+
+  // one gate for the 24 bits of each 4x4 block
+  for (genvar b = 0; b < 16; b++) begin : g_mvd
+    logic load;
+    logic mvd_clk;
+
+    assign load = mvd_clear || (mvd_write && el_word[32 + b]);
+
+    lyssa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (mvd_clk)
+    );
+
+    always_ff @(posedge mvd_clk) begin
+      for (int s = 0; s < 4; s++) begin
+        if (mvd_clear) begin
+          cur_mvd[b*24 + s*6 +: 6] <= 6'd0;
+        end else if (mvd_sub == 2'(s)) begin
+          cur_mvd[b*24 + s*6 +: 6] <= p_code;
         end
       end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Macroblock fields
+  // -------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    // clear at START0
+    if (step_mb && (el_phase == PH_START0)) begin
       cur_dc  <= 3'd0;
       cur_cbf <= 16'd0;
       cur_cac <= 8'd0;
       cur_ref <= 16'd0;
-      cur_mvd <= '0;
     end
 
-    // views and macroblock fields
+    // fields of the new macroblock
     if (step_mb && (el_phase == PH_START1)) begin
-      logic [2:0] map_luma;
-      logic [1:0] map_chroma;
-      logic       left_field;
-      left_field = left_rec[0][R_FIELD];
-      for (int r = 0; r < 4; r++) begin
-        map_luma = left_luma(sl_mbaff, cur_field, pos_bottom, left_field, 2'(r));
-        lv_cbf[r]          <= left_rec[map_luma[2]][R_CBF + int'(map_luma[1:0])];
-        lv_mvd[r*24 +: 24] <= left_rec[map_luma[2]][R_MVD + map_luma[1:0]*24 +: 24];
-      end
-      for (int r = 0; r < 2; r++) begin
-        map_luma = left_luma(sl_mbaff, cur_field, pos_bottom, left_field, 2'(r*2));
-        lv_cbp[r]        <= left_rec[map_luma[2]][R_CBP + map_luma[1]];
-        lv_ref[r*4 +: 4] <= left_rec[map_luma[2]][R_REF + map_luma[1]*4 +: 4];
-        map_chroma = left_chroma(sl_mbaff, cur_field, pos_bottom, left_field, r[0]);
-        for (int c = 0; c < 2; c++) begin
-          lv_cac[r*2 + c] <= left_rec[map_chroma[1]][R_CAC + c*2 + map_chroma[0]];
-        end
-      end
-      lv_mb    <= left_rec[left_member(sl_mbaff, cur_field, pos_bottom, left_field)][9:0];
-      lv_field <= left_field;
-
-      if (!sl_mbaff) begin
-        av <= pf_rec[0];
-      end else if (!cur_field) begin
-        av <= pos_bottom ? wr_rec : pf_rec[1];
-      end else if (!pos_bottom && pf_rec[0][R_FIELD]) begin
-        av <= pf_rec[0];
-      end else begin
-        av <= pf_rec[1];
-      end
-
       mb_avail_a   <= unit_avail_a;
       mb_avail_b   <= (sl_mbaff && pos_bottom && !cur_field) || unit_avail_b;
       mb_skip      <= w_skip;
@@ -1051,17 +1336,6 @@ module lyssa_binarizer_front (
               for (int l = 0; l < 2; l++) begin
                 if (p_list == 1'(l)) begin
                   cur_ref[b*4 + l*2 +: 2] <= {p_value[5:0] > 6'd1, p_value[5:0] != 6'd0};
-                end
-              end
-            end
-          end
-        end
-        4'd5, 4'd6: begin
-          for (int b = 0; b < 16; b++) begin
-            if (el_word[32 + b]) begin
-              for (int s = 0; s < 4; s++) begin
-                if (mvd_sub == 2'(s)) begin
-                  cur_mvd[b*24 + s*6 +: 6] <= p_code;
                 end
               end
             end
@@ -1130,133 +1404,184 @@ module lyssa_binarizer_front (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (op_free && go && emit) begin
-      op_slice_type    <= sl_type;
-      op_field         <= mb_field;
-      op_eos           <= 1'b0;
-      op_skip_present  <= 1'b0;
-      op_field_present <= 1'b0;
-      op_t8_present    <= 1'b0;
-      op_t8            <= el_word[35];
-      op_cbp_present   <= 1'b0;
-      op_cbp_inc       <= cbp_inc;
-      op_cbc_inc       <= cbc_inc;
-      op_inc_b         <= t8_inc;
-      op_value         <= 16'd0;
-      op_data          <= el_map;
-      op_count         <= b_count;
-      op_fill          <= 1'b0;
-      if (el_pcm) begin
-        op_code      <= OP_CTRL;
-        op_ctrl_kind <= (el_phase == 3'd0) ? BUN_RAW : BUN_INIT;
-        op_count     <= 7'd64;
-        op_data      <= el_word;
-      end else begin
-        case (kind)
-          KIND_PREPARE, KIND_SLICE: begin
-            op_code       <= OP_CTRL;
-            op_ctrl_kind  <= (kind == KIND_SLICE) ? BUN_SLICE : BUN_PREPARE;
-            op_slice_type <= el_word[57:56];
-            op_qp         <= el_word[53:48];
+  logic op_load;
+  logic op_data_clk;
+  logic op_field_clk;
+  logic op_code_clk;
+
+  assign op_load = op_free && go && emit;
+
+  // operation register clock gates
+  lyssa_clock_gate u_op_data_gate (
+    .clk         (clk),
+    .enable      (op_load),
+    .test_enable (scan_en),
+    .gated_clk   (op_data_clk)
+  );
+
+  lyssa_clock_gate u_op_field_gate (
+    .clk         (clk),
+    .enable      (op_load),
+    .test_enable (scan_en),
+    .gated_clk   (op_field_clk)
+  );
+
+  lyssa_clock_gate u_op_code_gate (
+    .clk         (clk),
+    .enable      (op_load),
+    .test_enable (scan_en),
+    .gated_clk   (op_code_clk)
+  );
+
+  always_ff @(posedge op_data_clk) begin
+    if (el_pcm) begin
+      op_data <= el_word;
+    end else if (kind == KIND_HEADER) begin
+      op_data <= {el_word[47:0], 16'd0};
+    end else begin
+      op_data <= el_map;
+    end
+  end
+
+  always_ff @(posedge op_field_clk) begin
+    op_field   <= mb_field;
+    op_t8      <= el_word[35];
+    op_cbp_inc <= cbp_inc;
+    op_cbc_inc <= cbc_inc;
+    if (!el_pcm) begin
+      case (kind)
+        KIND_PREPARE, KIND_SLICE: begin
+          op_qp <= el_word[53:48];
+        end
+        KIND_PRED: begin
+          if (p_elem > 4'd4) begin
+            op_w    <= p_abs_m1;
+            op_sign <= p_value[15];
+            op_comp <= p_comp;
           end
-          KIND_HEADER: begin
-            op_code      <= OP_CTRL;
-            op_ctrl_kind <= BUN_RAW;
-            op_count     <= {1'b0, el_word[53:48]};
-            op_data      <= {el_word[47:0], 16'd0};
-          end
-          KIND_MB: begin
-            case (el_phase)
-              PH_START0: begin
-                op_code      <= OP_CTRL;
-                op_ctrl_kind <= BUN_ALIGN;
-                op_fill      <= 1'b1;
-              end
-              PH_START1: begin
-                op_code          <= OP_HEAD;
-                op_eos           <= head_eos;
-                op_skip_present  <= head_skip;
-                op_field_present <= head_field;
-                op_value         <= {14'd0, w_field, w_skip};
-                op_inc_a         <= 2'(skip_cond_a) + 2'(skip_cond_b);
-                op_inc_b         <= 2'(field_cond_a) + 2'(field_cond_b);
-              end
-              PH_TYPE: begin
-                op_code       <= OP_MBTYPE;
-                op_value      <= {10'd0, w_type};
-                op_inc_a      <= type_inc;
-                op_t8_present <= (sl_type == SLICE_I) && t_inxn && el_word[34];
-              end
-              PH_SUFFIX: begin
-                op_code       <= OP_SUFFIX;
-                op_value      <= {11'd0, t_itype};
-                op_t8_present <= t_inxn && el_word[34];
-              end
-              PH_SUB: begin
-                op_code  <= OP_SUB;
-                op_value <= {12'd0, el_word[51 - sub_index*4 -: 4]};
-              end
-              default: begin
-                op_code      <= OP_CTRL;
-                op_ctrl_kind <= BUN_ALIGN;
-              end
-            endcase
-          end
-          KIND_PRED: begin
-            case (p_elem)
-              4'd0, 4'd1: begin
-                op_code  <= OP_IPRED;
-                op_value <= {12'd0, p_value[3:0]};
-              end
-              4'd2: begin
-                op_code  <= OP_CHROMA;
-                op_value <= {14'd0, p_value[1:0]};
-                op_inc_a <= chroma_inc;
-              end
-              4'd3, 4'd4: begin
-                op_code  <= OP_REF;
-                op_value <= {10'd0, p_value[5:0]};
-                op_inc_a <= 2'(ref_cond_a) + {ref_cond_b, 1'b0};
-              end
-              default: begin
-                op_code  <= OP_MVD;
-                op_value <= p_abs;
-                op_w     <= p_abs_m1;
-                op_sign  <= p_value[15];
-                op_comp  <= p_comp;
-                op_inc_a <= mvd_inc;
-              end
-            endcase
-          end
-          KIND_TAIL: begin
-            if (el_phase == 3'd0) begin
-              op_code        <= OP_CBP;
-              op_cbp_present <= !mb_i16;
-              op_t8_present  <= t_t8_present;
-              op_value       <= {10'd0, t_cbp};
-            end else begin
-              op_code  <= OP_QPD;
-              op_value <= {{9{el_word[26]}}, el_word[26:20]};
-              op_inc_a <= {1'b0, last_qp_nz};
-            end
-          end
-          KIND_BLOCK: begin
-            op_code  <= OP_BLOCK;
-            op_cat   <= b_cat;
-            op_base  <= el_base;
-            op_inc_a <= {cbf_cond_b, cbf_cond_a};
-          end
-          default: begin
-            if (el_phase == 3'd0) begin
-              op_code <= OP_EOS;
-            end else begin
+        end
+        KIND_BLOCK: begin
+          op_cat  <= b_cat;
+          op_base <= el_base;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge op_code_clk) begin
+    op_slice_type    <= sl_type;
+    op_eos           <= 1'b0;
+    op_skip_present  <= 1'b0;
+    op_field_present <= 1'b0;
+    op_t8_present    <= 1'b0;
+    op_cbp_present   <= 1'b0;
+    op_inc_b         <= t8_inc;
+    op_value         <= 16'd0;
+    op_count         <= b_count;
+    op_fill          <= 1'b0;
+    if (el_pcm) begin
+      op_code      <= OP_CTRL;
+      op_ctrl_kind <= (el_phase == 3'd0) ? BUN_RAW : BUN_INIT;
+      op_count     <= 7'd64;
+    end else begin
+      case (kind)
+        KIND_PREPARE, KIND_SLICE: begin
+          op_code       <= OP_CTRL;
+          op_ctrl_kind  <= (kind == KIND_SLICE) ? BUN_SLICE : BUN_PREPARE;
+          op_slice_type <= el_word[57:56];
+        end
+        KIND_HEADER: begin
+          op_code      <= OP_CTRL;
+          op_ctrl_kind <= BUN_RAW;
+          op_count     <= {1'b0, el_word[53:48]};
+        end
+        KIND_MB: begin
+          case (el_phase)
+            PH_START0: begin
               op_code      <= OP_CTRL;
-              op_ctrl_kind <= (el_phase == 3'd1) ? BUN_ALIGN : BUN_END;
+              op_ctrl_kind <= BUN_ALIGN;
+              op_fill      <= 1'b1;
             end
+            PH_START1: begin
+              op_code          <= OP_HEAD;
+              op_eos           <= head_eos;
+              op_skip_present  <= head_skip;
+              op_field_present <= head_field;
+              op_value         <= {14'd0, w_field, w_skip};
+              op_inc_a         <= 2'(skip_cond_a) + 2'(skip_cond_b);
+              op_inc_b         <= 2'(field_cond_a) + 2'(field_cond_b);
+            end
+            PH_TYPE: begin
+              op_code       <= OP_MBTYPE;
+              op_value      <= {10'd0, w_type};
+              op_inc_a      <= type_inc;
+              op_t8_present <= (sl_type == SLICE_I) && t_inxn && el_word[34];
+            end
+            PH_SUFFIX: begin
+              op_code       <= OP_SUFFIX;
+              op_value      <= {11'd0, t_itype};
+              op_t8_present <= t_inxn && el_word[34];
+            end
+            PH_SUB: begin
+              op_code  <= OP_SUB;
+              op_value <= {12'd0, el_word[51 - sub_index*4 -: 4]};
+            end
+            default: begin
+              op_code      <= OP_CTRL;
+              op_ctrl_kind <= BUN_ALIGN;
+            end
+          endcase
+        end
+        KIND_PRED: begin
+          case (p_elem)
+            4'd0, 4'd1: begin
+              op_code  <= OP_IPRED;
+              op_value <= {12'd0, p_value[3:0]};
+            end
+            4'd2: begin
+              op_code  <= OP_CHROMA;
+              op_value <= {14'd0, p_value[1:0]};
+              op_inc_a <= chroma_inc;
+            end
+            4'd3, 4'd4: begin
+              op_code  <= OP_REF;
+              op_value <= {10'd0, p_value[5:0]};
+              op_inc_a <= 2'(ref_cond_a) + {ref_cond_b, 1'b0};
+            end
+            default: begin
+              op_code  <= OP_MVD;
+              op_value <= p_abs;
+              op_inc_a <= mvd_inc;
+            end
+          endcase
+        end
+        KIND_TAIL: begin
+          if (el_phase == 3'd0) begin
+            op_code        <= OP_CBP;
+            op_cbp_present <= !mb_i16;
+            op_t8_present  <= t_t8_present;
+            op_value       <= {10'd0, t_cbp};
+          end else begin
+            op_code  <= OP_QPD;
+            op_value <= {{9{el_word[26]}}, el_word[26:20]};
+            op_inc_a <= {1'b0, last_qp_nz};
           end
-        endcase
-      end
+        end
+        KIND_BLOCK: begin
+          op_code  <= OP_BLOCK;
+          op_inc_a <= {cbf_cond_b, cbf_cond_a};
+        end
+        default: begin
+          if (el_phase == 3'd0) begin
+            op_code <= OP_EOS;
+          end else begin
+            op_code      <= OP_CTRL;
+            op_ctrl_kind <= (el_phase == 3'd1) ? BUN_ALIGN : BUN_END;
+          end
+        end
+      endcase
     end
   end
 

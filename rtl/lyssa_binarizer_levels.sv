@@ -5,6 +5,7 @@
 module lyssa_binarizer_levels (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // word ranges of coming blocks
   input  logic         range_push,
@@ -144,9 +145,22 @@ module lyssa_binarizer_levels (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_stage2) begin
-      word_q[word_wr] <= coef_rd_data;
+  for (genvar i = 0; i < WORDS; i++) begin : g_word
+    logic load;
+    logic word_clk;
+
+    assign load = data_stage2 && (word_wr == 2'(i));
+
+    // word entry clock gate
+    lyssa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_q[i] <= coef_rd_data;
     end
   end
 

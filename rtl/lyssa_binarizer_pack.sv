@@ -7,6 +7,7 @@ module lyssa_binarizer_pack #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // bins from the generator
   output logic         space_ok,
@@ -105,10 +106,37 @@ module lyssa_binarizer_pack #(
         q_bin[q_wr + 4'(j)]  <= lane_bin[j];
       end
     end
-    if (ctrl_push) begin
-      c_count[c_wr] <= ctrl_count;
-      c_data[c_wr]  <= ctrl_data;
-      c_aux[c_wr]   <= ctrl_aux;
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_ctrl
+    logic load;
+    logic data_clk;
+    logic tag_clk;
+
+    assign load = ctrl_push && (c_wr == 1'(i));
+
+    // control entry clock gates
+    lyssa_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    lyssa_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      c_data[i] <= ctrl_data;
+    end
+
+    always_ff @(posedge tag_clk) begin
+      c_count[i] <= ctrl_count;
+      c_aux[i]   <= ctrl_aux;
     end
   end
 
@@ -189,24 +217,43 @@ module lyssa_binarizer_pack #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      bun_kind       <= head_ctrl ? c_aux[c_rd][2:0] : BUN_BINS;
-      bun_reg_count  <= head_ctrl ? 2'd0 : reg_count;
-      bun_reg_ctx0   <= h_ctx[0];
-      bun_reg_bin0   <= h_bin[0];
-      bun_reg_ctx1   <= h_ctx[1];
-      bun_reg_bin1   <= h_bin[1];
-      byp_count_q    <= (head_ctrl || term) ? '0 : RUN'(byp_count);
-      byp_bins_q     <= byp_bins;
-      bun_term       <= !head_ctrl && term;
-      bun_term_bin   <= term_bin;
-      bun_slice_type <= c_aux[c_rd][4:3];
-      bun_qp         <= c_aux[c_rd][10:5];
-      bun_raw_count  <= c_count[c_rd];
-      bun_raw_bits   <= c_data[c_rd];
-      bun_fill       <= c_aux[c_rd][11];
-    end
+  logic bun_data_clk;
+  logic bun_field_clk;
+
+  // bundle register clock gates
+  lyssa_clock_gate u_bun_data_gate (
+    .clk         (clk),
+    .enable      (out_free),
+    .test_enable (scan_en),
+    .gated_clk   (bun_data_clk)
+  );
+
+  lyssa_clock_gate u_bun_field_gate (
+    .clk         (clk),
+    .enable      (out_free),
+    .test_enable (scan_en),
+    .gated_clk   (bun_field_clk)
+  );
+
+  always_ff @(posedge bun_data_clk) begin
+    bun_raw_bits <= c_data[c_rd];
+  end
+
+  always_ff @(posedge bun_field_clk) begin
+    bun_kind       <= head_ctrl ? c_aux[c_rd][2:0] : BUN_BINS;
+    bun_reg_count  <= head_ctrl ? 2'd0 : reg_count;
+    bun_reg_ctx0   <= h_ctx[0];
+    bun_reg_bin0   <= h_bin[0];
+    bun_reg_ctx1   <= h_ctx[1];
+    bun_reg_bin1   <= h_bin[1];
+    byp_count_q    <= (head_ctrl || term) ? '0 : RUN'(byp_count);
+    byp_bins_q     <= byp_bins;
+    bun_term       <= !head_ctrl && term;
+    bun_term_bin   <= term_bin;
+    bun_slice_type <= c_aux[c_rd][4:3];
+    bun_qp         <= c_aux[c_rd][10:5];
+    bun_raw_count  <= c_count[c_rd];
+    bun_fill       <= c_aux[c_rd][11];
   end
 
 endmodule

@@ -93,6 +93,7 @@ module lyssa_cabac #(
   lyssa_input u_input (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .syn_valid      (syn_valid),
     .syn_ready      (syn_ready),
     .syn_data       (syn_data),
@@ -136,6 +137,7 @@ module lyssa_cabac #(
   ) u_binarizer (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .elem_valid     (elem_valid),
     .elem_ready     (elem_ready),
     .elem_word      (elem_word),
@@ -265,6 +267,7 @@ module lyssa_cabac #(
   ) u_coder (
     .clk          (clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .cx_valid     (cx_valid),
     .cx_ready     (cx_ready),
     .cx_kind      (cx_kind),
@@ -297,6 +300,7 @@ module lyssa_cabac #(
   lyssa_packer u_packer (
     .clk               (clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .pk_valid          (pk_valid),
     .pk_ready          (pk_ready),
     .pk_kind           (pk_kind),

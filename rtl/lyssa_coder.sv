@@ -7,6 +7,7 @@ module lyssa_coder #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // from the context engine
   input  logic         cx_valid,
@@ -63,12 +64,59 @@ module lyssa_coder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!head_valid || head_ready) begin
-      head_word <= spare_valid ? spare_word : in_word;
-    end else if (push) begin
-      spare_word <= in_word;
-    end
+  logic head_load;
+  logic spare_load;
+  logic head_low_clk;
+  logic head_high_clk;
+  logic spare_low_clk;
+  logic spare_high_clk;
+
+  assign head_load  = !head_valid || head_ready;
+  assign spare_load = !head_load && push;
+
+  // skid register clock gates
+  lyssa_clock_gate u_head_low_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_low_clk)
+  );
+
+  lyssa_clock_gate u_head_high_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_high_clk)
+  );
+
+  lyssa_clock_gate u_spare_low_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_low_clk)
+  );
+
+  lyssa_clock_gate u_spare_high_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_high_clk)
+  );
+
+  always_ff @(posedge head_low_clk) begin
+    head_word[63:0] <= spare_valid ? spare_word[63:0] : in_word[63:0];
+  end
+
+  always_ff @(posedge head_high_clk) begin
+    head_word[CX_BITS-1:64] <= spare_valid ? spare_word[CX_BITS-1:64] : in_word[CX_BITS-1:64];
+  end
+
+  always_ff @(posedge spare_low_clk) begin
+    spare_word[63:0] <= in_word[63:0];
+  end
+
+  always_ff @(posedge spare_high_clk) begin
+    spare_word[CX_BITS-1:64] <= in_word[CX_BITS-1:64];
   end
 
   logic [2:0]   head_kind;
@@ -110,6 +158,7 @@ module lyssa_coder #(
   ) u_range (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (head_valid),
     .in_ready      (head_ready),
     .in_kind       (head_kind),
@@ -158,6 +207,7 @@ module lyssa_coder #(
   ) u_low (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (range_valid),
     .in_ready      (range_ready),
     .in_kind       (range_kind),
@@ -190,6 +240,7 @@ module lyssa_coder #(
   lyssa_coder_bits u_bits (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .in_valid     (low_valid),
     .in_ready     (low_ready),
     .in_kind      (low_kind),

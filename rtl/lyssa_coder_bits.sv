@@ -5,6 +5,7 @@
 module lyssa_coder_bits (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         in_valid,
   output logic         in_ready,
@@ -151,36 +152,64 @@ module lyssa_coder_bits (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid && record_ready) begin
-      record_fill <= in_fill;
-      case (in_kind)
-        KIND_BINS: begin
-          record_kind       <= PACK_BITS;
-          record_lead       <= resolve & ~group_mute;
-          record_lead_bit   <= carry;
-          record_run        <= long_run ? 6'd32 : (resolve ? group_run[5:0] : 6'd0);
-          record_tail       <= {in_chunk, 41'd0} << (5'd23 - in_shift + 5'(drop));
-          record_tail_count <= (long_run | keep_run) ? 7'd0 : tail_count - 7'(drop);
-        end
-        KIND_RAW: begin
-          record_kind       <= PACK_BITS;
-          record_lead       <= 1'b0;
-          record_run        <= 6'd0;
-          record_tail       <= in_data;
-          record_tail_count <= in_raw_count;
-        end
-        KIND_ALIGN: begin
-          record_kind       <= PACK_ALIGN;
-        end
-        KIND_SLICE: begin
-          record_kind       <= PACK_START;
-        end
-        default: begin
-          record_kind       <= PACK_END;
-        end
-      endcase
+  logic record_load;
+  logic tail_load;
+  logic record_tail_clk;
+  logic record_field_clk;
+
+  // the tail changes with bits and raw words alone
+  assign record_load = in_valid && record_ready;
+  assign tail_load   = record_load && (in_kind == KIND_BINS || in_kind == KIND_RAW);
+
+  // record clock gates
+  lyssa_clock_gate u_record_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (record_tail_clk)
+  );
+
+  lyssa_clock_gate u_record_field_gate (
+    .clk         (clk),
+    .enable      (record_load),
+    .test_enable (scan_en),
+    .gated_clk   (record_field_clk)
+  );
+
+  always_ff @(posedge record_tail_clk) begin
+    if (in_kind == KIND_RAW) begin
+      record_tail <= in_data;
+    end else begin
+      record_tail <= {in_chunk, 41'd0} << (5'd23 - in_shift + 5'(drop));
     end
+  end
+
+  always_ff @(posedge record_field_clk) begin
+    record_fill <= in_fill;
+    case (in_kind)
+      KIND_BINS: begin
+        record_kind       <= PACK_BITS;
+        record_lead       <= resolve & ~group_mute;
+        record_lead_bit   <= carry;
+        record_run        <= long_run ? 6'd32 : (resolve ? group_run[5:0] : 6'd0);
+        record_tail_count <= (long_run | keep_run) ? 7'd0 : tail_count - 7'(drop);
+      end
+      KIND_RAW: begin
+        record_kind       <= PACK_BITS;
+        record_lead       <= 1'b0;
+        record_run        <= 6'd0;
+        record_tail_count <= in_raw_count;
+      end
+      KIND_ALIGN: begin
+        record_kind       <= PACK_ALIGN;
+      end
+      KIND_SLICE: begin
+        record_kind       <= PACK_START;
+      end
+      default: begin
+        record_kind       <= PACK_END;
+      end
+    endcase
   end
 
   // -------------------------------------------------------------------------
@@ -217,13 +246,32 @@ module lyssa_coder_bits (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (compose_ready) begin
-      pk_kind  <= record_kind;
-      pk_count <= total;
-      pk_bits  <= group_bits | (tail_bits >> group_length);
-      pk_fill  <= record_fill;
-    end
+  logic pk_bits_clk;
+  logic pk_field_clk;
+
+  // packer word clock gates
+  lyssa_clock_gate u_pk_bits_gate (
+    .clk         (clk),
+    .enable      (compose_ready),
+    .test_enable (scan_en),
+    .gated_clk   (pk_bits_clk)
+  );
+
+  lyssa_clock_gate u_pk_field_gate (
+    .clk         (clk),
+    .enable      (compose_ready),
+    .test_enable (scan_en),
+    .gated_clk   (pk_field_clk)
+  );
+
+  always_ff @(posedge pk_bits_clk) begin
+    pk_bits <= group_bits | (tail_bits >> group_length);
+  end
+
+  always_ff @(posedge pk_field_clk) begin
+    pk_kind  <= record_kind;
+    pk_count <= total;
+    pk_fill  <= record_fill;
   end
 
 endmodule

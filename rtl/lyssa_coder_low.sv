@@ -7,6 +7,7 @@ module lyssa_coder_low #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    in_valid,
   output logic                    in_ready,
@@ -83,18 +84,62 @@ module lyssa_coder_low #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid && in_ready) begin
-      operand_kind      <= in_kind;
-      operand_shift     <= total_shift;
-      operand_a         <= SUM_BITS'(in_add0) << total_shift;
-      operand_b         <= SUM_BITS'(in_add1) << late_shift;
-      operand_x         <= in_flush ? SUM_BITS'(in_base) << 10 : SUM_BITS'(bypass_sum);
-      operand_flush     <= in_flush;
-      operand_raw_count <= in_raw_count;
-      operand_data      <= in_data;
-      operand_fill      <= in_fill;
-    end
+  logic operand_load;
+  logic operand_data_clk;
+  logic operand_a_clk;
+  logic operand_b_clk;
+  logic operand_x_clk;
+
+  assign operand_load = in_valid && in_ready;
+
+  // operand register clock gates
+  lyssa_clock_gate u_operand_data_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (scan_en),
+    .gated_clk   (operand_data_clk)
+  );
+
+  lyssa_clock_gate u_operand_a_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (scan_en),
+    .gated_clk   (operand_a_clk)
+  );
+
+  lyssa_clock_gate u_operand_b_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (scan_en),
+    .gated_clk   (operand_b_clk)
+  );
+
+  lyssa_clock_gate u_operand_x_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (scan_en),
+    .gated_clk   (operand_x_clk)
+  );
+
+  always_ff @(posedge operand_data_clk) begin
+    operand_data <= in_data;
+  end
+
+  always_ff @(posedge operand_a_clk) begin
+    operand_kind      <= in_kind;
+    operand_shift     <= total_shift;
+    operand_a         <= SUM_BITS'(in_add0) << total_shift;
+    operand_flush     <= in_flush;
+    operand_raw_count <= in_raw_count;
+    operand_fill      <= in_fill;
+  end
+
+  always_ff @(posedge operand_b_clk) begin
+    operand_b <= SUM_BITS'(in_add1) << late_shift;
+  end
+
+  always_ff @(posedge operand_x_clk) begin
+    operand_x <= in_flush ? SUM_BITS'(in_base) << 10 : SUM_BITS'(bypass_sum);
   end
 
   // -------------------------------------------------------------------------
@@ -129,16 +174,35 @@ module lyssa_coder_low #(
 
   // The last bit of a flush is written as 1, the rbsp_stop_one_bit at the
   // end of a slice.
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      out_kind      <= operand_kind;
-      out_chunk     <= {sum[32:11], sum[10] | operand_flush};
-      out_shift     <= operand_shift;
-      out_flush     <= operand_flush;
-      out_raw_count <= operand_raw_count;
-      out_data      <= operand_data;
-      out_fill      <= operand_fill;
-    end
+  logic out_data_clk;
+  logic out_field_clk;
+
+  // output register clock gates
+  lyssa_clock_gate u_out_data_gate (
+    .clk         (clk),
+    .enable      (fire),
+    .test_enable (scan_en),
+    .gated_clk   (out_data_clk)
+  );
+
+  lyssa_clock_gate u_out_field_gate (
+    .clk         (clk),
+    .enable      (fire),
+    .test_enable (scan_en),
+    .gated_clk   (out_field_clk)
+  );
+
+  always_ff @(posedge out_data_clk) begin
+    out_data <= operand_data;
+  end
+
+  always_ff @(posedge out_field_clk) begin
+    out_kind      <= operand_kind;
+    out_chunk     <= {sum[32:11], sum[10] | operand_flush};
+    out_shift     <= operand_shift;
+    out_flush     <= operand_flush;
+    out_raw_count <= operand_raw_count;
+    out_fill      <= operand_fill;
   end
 
 endmodule

@@ -7,6 +7,7 @@ module lyssa_coder_range #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    in_valid,
   output logic                    in_ready,
@@ -122,27 +123,46 @@ module lyssa_coder_range #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      out_kind      <= in_kind;
-      out_add0      <= add0;
-      out_shift0    <= shift0;
-      out_add1      <= add1;
-      out_shift1    <= shift1;
-      out_raw_count <= in_raw_count;
-      out_data      <= in_data;
-      out_fill      <= in_fill;
-      if (term) begin
-        out_base  <= range_term;
-        out_tail  <= in_term_bin ? 4'd10 : {3'd0, ~range_term[8]};
-        out_flush <= in_term_bin;
-        out_bins  <= '0;
-      end else begin
-        out_base  <= range2;
-        out_tail  <= in_byp_count;
-        out_flush <= 1'b0;
-        out_bins  <= bins_reversed;
-      end
+  logic out_data_clk;
+  logic out_field_clk;
+
+  // output register clock gates
+  lyssa_clock_gate u_out_data_gate (
+    .clk         (clk),
+    .enable      (fire),
+    .test_enable (scan_en),
+    .gated_clk   (out_data_clk)
+  );
+
+  lyssa_clock_gate u_out_field_gate (
+    .clk         (clk),
+    .enable      (fire),
+    .test_enable (scan_en),
+    .gated_clk   (out_field_clk)
+  );
+
+  always_ff @(posedge out_data_clk) begin
+    out_data <= in_data;
+  end
+
+  always_ff @(posedge out_field_clk) begin
+    out_kind      <= in_kind;
+    out_add0      <= add0;
+    out_shift0    <= shift0;
+    out_add1      <= add1;
+    out_shift1    <= shift1;
+    out_raw_count <= in_raw_count;
+    out_fill      <= in_fill;
+    if (term) begin
+      out_base  <= range_term;
+      out_tail  <= in_term_bin ? 4'd10 : {3'd0, ~range_term[8]};
+      out_flush <= in_term_bin;
+      out_bins  <= '0;
+    end else begin
+      out_base  <= range2;
+      out_tail  <= in_byp_count;
+      out_flush <= 1'b0;
+      out_bins  <= bins_reversed;
     end
   end
 

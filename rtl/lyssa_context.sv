@@ -219,6 +219,7 @@ module lyssa_context #(
   lyssa_context_init u_init (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .start         (init_start),
     .slice_type    (head_slice_type),
     .qp            (head_qp),
@@ -542,20 +543,39 @@ module lyssa_context #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_fire) begin
-      cx_kind      <= s1_kind;
-      cx_reg_count <= s1_count;
-      cx_lps0      <= lps0;
-      cx_lps1      <= lps1;
-      cx_byp_count <= s1_byp_count;
-      cx_byp_bins  <= 8'(s1_byp_bins);
-      cx_term      <= s1_term;
-      cx_term_bin  <= s1_term_bin;
-      cx_raw_count <= s1_raw_count;
-      cx_data      <= (s1_kind == KIND_BINS) ? {row1, row0} : s1_raw_bits;
-      cx_fill      <= s1_fill;
-    end
+  logic cx_data_clk;
+  logic cx_field_clk;
+
+  // output register clock gates
+  lyssa_clock_gate u_cx_data_gate (
+    .clk         (clk),
+    .enable      (s1_fire),
+    .test_enable (scan_en),
+    .gated_clk   (cx_data_clk)
+  );
+
+  lyssa_clock_gate u_cx_field_gate (
+    .clk         (clk),
+    .enable      (s1_fire),
+    .test_enable (scan_en),
+    .gated_clk   (cx_field_clk)
+  );
+
+  always_ff @(posedge cx_data_clk) begin
+    cx_data <= (s1_kind == KIND_BINS) ? {row1, row0} : s1_raw_bits;
+  end
+
+  always_ff @(posedge cx_field_clk) begin
+    cx_kind      <= s1_kind;
+    cx_reg_count <= s1_count;
+    cx_lps0      <= lps0;
+    cx_lps1      <= lps1;
+    cx_byp_count <= s1_byp_count;
+    cx_byp_bins  <= 8'(s1_byp_bins);
+    cx_term      <= s1_term;
+    cx_term_bin  <= s1_term_bin;
+    cx_raw_count <= s1_raw_count;
+    cx_fill      <= s1_fill;
   end
 
 endmodule

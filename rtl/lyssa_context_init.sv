@@ -5,6 +5,7 @@
 module lyssa_context_init (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // initialization request
   input  logic        start,
@@ -77,10 +78,18 @@ module lyssa_context_init (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_data) begin
-      mn_rdata <= mn_table ? capture_pb : capture_i;
-    end
+  logic access_clk;
+
+  // read data clock gate
+  lyssa_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_data),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    mn_rdata <= mn_table ? capture_pb : capture_i;
   end
 
   // -------------------------------------------------------------------------
@@ -153,10 +162,18 @@ module lyssa_context_init (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_data) begin
-      pair <= use_i ? capture_i : capture_pb;
-    end
+  logic pair_clk;
+
+  // pair clock gate
+  lyssa_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (read_data),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair <= use_i ? capture_i : capture_pb;
   end
 
   assign half = pair_high ? pair[31:16] : pair[15:0];

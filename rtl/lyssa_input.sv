@@ -5,6 +5,7 @@
 module lyssa_input (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // syntax stream
   input  logic         syn_valid,
@@ -323,10 +324,21 @@ module lyssa_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == STATE_HEADER) begin
-      block_header <= head;
-    end
+  logic header_load;
+  logic header_clk;
+
+  assign header_load = state == STATE_HEADER;
+
+  // header clock gate
+  lyssa_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_load),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    block_header <= head;
   end
 
   // -------------------------------------------------------------------------
@@ -378,20 +390,76 @@ module lyssa_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (queue_push & (queue_slot == 3'(i))) begin
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic entry_push;
+    logic entry_load;
+    logic word_clk;
+    logic map_clk;
+    logic tag_clk;
+
+    assign entry_push = queue_push & (queue_slot == 3'(i));
+
+    if (i < QUEUE_DEPTH - 1) begin : g_shift
+      assign entry_load = entry_push | queue_pop;
+    end else begin : g_last
+      assign entry_load = entry_push;
+    end
+
+    // queue entry clock gates
+    lyssa_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    lyssa_clock_gate u_map_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (map_clk)
+    );
+
+    lyssa_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    if (i < QUEUE_DEPTH - 1) begin : g_shift_data
+      always_ff @(posedge word_clk) begin
+        queue_word[i] <= entry_push ? header : queue_word[i + 1];
+      end
+
+      always_ff @(posedge map_clk) begin
+        queue_map[i] <= entry_push ? scan_map : queue_map[i + 1];
+      end
+
+      always_ff @(posedge tag_clk) begin
+        if (entry_push) begin
+          queue_pcm[i]  <= state == STATE_PCM;
+          queue_base[i] <= write_base;
+          queue_wait[i] <= block_start & (block_count != 7'd0);
+        end else begin
+          queue_pcm[i]  <= queue_pcm[i + 1];
+          queue_base[i] <= queue_base[i + 1];
+          queue_wait[i] <= queue_wait[i + 1];
+        end
+      end
+    end else begin : g_last_data
+      always_ff @(posedge word_clk) begin
         queue_word[i] <= header;
+      end
+
+      always_ff @(posedge map_clk) begin
+        queue_map[i] <= scan_map;
+      end
+
+      always_ff @(posedge tag_clk) begin
         queue_pcm[i]  <= state == STATE_PCM;
-        queue_map[i]  <= scan_map;
         queue_base[i] <= write_base;
         queue_wait[i] <= block_start & (block_count != 7'd0);
-      end else if (queue_pop & (i < QUEUE_DEPTH - 1)) begin
-        queue_word[i] <= queue_word[i + 1];
-        queue_pcm[i]  <= queue_pcm[i + 1];
-        queue_map[i]  <= queue_map[i + 1];
-        queue_base[i] <= queue_base[i + 1];
-        queue_wait[i] <= queue_wait[i + 1];
       end
     end
   end
@@ -409,17 +477,47 @@ module lyssa_input (
   logic [63:0] remain_first;
   logic [5:0]  first_index;
 
-  always_ff @(posedge clk) begin
-    if (block_start) begin
-      block_scan     <= scan;
-      block_scan_map <= scan_map;
-      block_remain   <= zigzag_map;
-      block_last     <= block_count - 7'd1;
-      block_base     <= write_base;
-    end
-    if (feed) begin
-      block_remain <= block_remain & remain_below;
-    end
+  logic block_map_clk;
+  logic block_field_clk;
+  logic remain_load;
+  logic remain_clk;
+
+  assign remain_load = block_start | feed;
+
+  // block register clock gates
+  lyssa_clock_gate u_block_map_gate (
+    .clk         (clk),
+    .enable      (block_start),
+    .test_enable (scan_en),
+    .gated_clk   (block_map_clk)
+  );
+
+  lyssa_clock_gate u_block_field_gate (
+    .clk         (clk),
+    .enable      (block_start),
+    .test_enable (scan_en),
+    .gated_clk   (block_field_clk)
+  );
+
+  lyssa_clock_gate u_remain_gate (
+    .clk         (clk),
+    .enable      (remain_load),
+    .test_enable (scan_en),
+    .gated_clk   (remain_clk)
+  );
+
+  always_ff @(posedge block_map_clk) begin
+    block_scan_map <= scan_map;
+  end
+
+  always_ff @(posedge block_field_clk) begin
+    block_scan <= scan;
+    block_last <= block_count - 7'd1;
+    block_base <= write_base;
+  end
+
+  always_ff @(posedge remain_clk) begin
+    block_remain <= feed ? block_remain & remain_below : zigzag_map;
   end
 
   // lowest remaining zigzag index
@@ -448,15 +546,23 @@ module lyssa_input (
   logic [6:0]  s0_last;
   logic [7:0]  s0_base;
 
-  always_ff @(posedge clk) begin
-    if (feed) begin
-      s0_index <= first_index;
-      s0_scan  <= block_scan;
-      s0_level <= head[16 * lane +: 16];
-      s0_end   <= levels_left == 7'd1;
-      s0_last  <= block_last;
-      s0_base  <= block_base;
-    end
+  logic s0_clk;
+
+  // stage 0 clock gate
+  lyssa_clock_gate u_s0_gate (
+    .clk         (clk),
+    .enable      (feed),
+    .test_enable (scan_en),
+    .gated_clk   (s0_clk)
+  );
+
+  always_ff @(posedge s0_clk) begin
+    s0_index <= first_index;
+    s0_scan  <= block_scan;
+    s0_level <= head[16 * lane +: 16];
+    s0_end   <= levels_left == 7'd1;
+    s0_last  <= block_last;
+    s0_base  <= block_base;
   end
 
   // stage 1: nonzero coefficients ahead of it in field scan order

@@ -5,6 +5,7 @@
 module lyssa_packer_fifo (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // words in
   output logic         write_allowed,
@@ -148,12 +149,43 @@ module lyssa_packer_fifo (
     end
   end
 
+  // entry 0 drives the port and keeps the clock
   always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE; i++) begin
-      if (read_data && 3'(i) == fill_at) begin
+    if (read_data && fill_at == 3'd0) begin
+      entry_data[0] <= capture;
+    end else if (pop) begin
+      entry_data[0] <= entry_data[1];
+    end
+  end
+
+  for (genvar i = 1; i < QUEUE; i++) begin : g_entry
+    logic fill;
+    logic load;
+    logic entry_clk;
+
+    assign fill = read_data && 3'(i) == fill_at;
+
+    if (i < QUEUE - 1) begin : g_shift
+      assign load = fill || pop;
+    end else begin : g_last
+      assign load = fill;
+    end
+
+    // queue entry clock gate
+    lyssa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    if (i < QUEUE - 1) begin : g_shift_data
+      always_ff @(posedge entry_clk) begin
+        entry_data[i] <= fill ? capture : entry_data[i+1];
+      end
+    end else begin : g_last_data
+      always_ff @(posedge entry_clk) begin
         entry_data[i] <= capture;
-      end else if (pop && i < QUEUE - 1) begin
-        entry_data[i] <= entry_data[i+1];
       end
     end
   end

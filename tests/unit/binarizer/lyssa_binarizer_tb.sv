@@ -54,6 +54,7 @@ module lyssa_binarizer_tb;
   ) u_dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .elem_valid     (elem_valid),
     .elem_ready     (elem_ready),
     .elem_word      (elem_word),

@@ -15,6 +15,7 @@ case_dir=${1:-$root/tests/cases}
 build=$root/build/unit_binarizer
 bypass_list=${BYPASS_LIST:-"4 2 8"}
 mkdir -p "$build"
+cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 if [ $# -gt 0 ]; then
   names="$*"
@@ -29,11 +30,13 @@ fi
 # ---------------------------------------------------------------- build
 for bypass in $bypass_list; do
   verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -DFUNCTIONAL -DUNIT_DELAY= \
     --top-module lyssa_binarizer_tb -GBYPASS_BINS="$bypass" \
     --Mdir "$build/obj_bypass$bypass" -o tb_binarizer \
     "$root/tests/unit/binarizer/lyssa_binarizer_tb.sv" \
-    "$root"/rtl/lyssa_binarizer*.sv "$root/rtl/lyssa_sram_32x512.sv" \
-    "$root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v" > "$build/build_bypass$bypass.log" 2>&1 \
+    "$root"/rtl/lyssa_binarizer*.sv "$root/rtl/lyssa_sram_32x512.sv" "$root/rtl/lyssa_clock_gate.sv" \
+    "$root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
+    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" > "$build/build_bypass$bypass.log" 2>&1 \
     || { echo "FAIL: build with BYPASS_BINS=$bypass, see $build/build_bypass$bypass.log"; exit 1; }
 done
 

@@ -142,6 +142,7 @@ module lyssa_core_tb;
   ) u_coder (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .cx_valid     (cx_valid),
     .cx_ready     (cx_ready),
     .cx_kind      (cx_kind),
@@ -166,6 +167,7 @@ module lyssa_core_tb;
   lyssa_packer u_packer (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .pk_valid          (pk_valid),
     .pk_ready          (pk_ready),
     .pk_kind           (pk_kind),

@@ -49,6 +49,7 @@ module lyssa_input_tb;
   lyssa_input dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .syn_valid      (syn_valid),
     .syn_ready      (syn_ready),
     .syn_data       (syn_data),

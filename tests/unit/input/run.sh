@@ -6,13 +6,15 @@
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/unit_front/input}
 mkdir -p "$build"
+cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 cd "$root" || exit 1
 
 # build
 if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-    --top-module lyssa_input_tb -Mdir "$build" -o tb \
+    -DFUNCTIONAL -DUNIT_DELAY= --top-module lyssa_input_tb -Mdir "$build" -o tb \
     tests/unit/input/lyssa_input_tb.sv rtl/lyssa_input.sv rtl/lyssa_sram_32x256.sv \
-    tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v > "$build/build.log" 2>&1; then
+    rtl/lyssa_clock_gate.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" > "$build/build.log" 2>&1; then
   echo "build failed, see $build/build.log"
   echo "0 passed, 1 failed"
   exit 1
