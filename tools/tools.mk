@@ -35,6 +35,10 @@ layout_to_def = LYSSA_ODB=$(1) LYSSA_DEF=$(2) $(PNR_EXE) -exit -no_init -no_spla
 # without its physical-only cells
 layout_netlist = LYSSA_ODB=$(1) LYSSA_NETLIST=$(2) $(PNR_EXE) -exit -no_init -no_splash scripts/odb_to_netlist.tcl
 
+# $(call layout_dump,ODB,DUMP): instances and repeater connections of a
+# layout database, for the accounting of cells by step
+layout_dump = LYSSA_ODB=$(1) LYSSA_DUMP=$(2) $(PNR_EXE) -exit -no_init -no_splash scripts/cell_dump.tcl
+
 # $(call layout_views): hand-off views of the routed layout, one part a
 # session as scripts/handoff_views.tcl reads them from the environment
 layout_views = $(PNR_EXE) -exit -no_init -no_splash scripts/handoff_views.tcl
