@@ -225,12 +225,34 @@ foreach centre $centres group $members {
   incr k
 }
 
-if {[llength $gates] > 0} {
-  set gate_centre [mean_point [lmap sink $gates { lrange $sink 1 2 }]]
-  set at [lrange [lindex $gates [nearest {*}$gate_centre [lmap sink $gates { lrange $sink 1 2 }]]] 1 2]
-  # The first spine stage is the earliest upright output: the root inverts.
+# Gated taps: one for the window's clock gates, and one for the other clock
+# gates of each cluster, at the gate nearest their centre. All branch off
+# the first spine stage, the earliest upright output (the root inverts), so
+# that a gate and the tree behind it start early by about the stages that
+# the cluster's own tap has after the hub. A gate far from the window on the
+# window's tap would pull the window's flops late with its long branch.
+set window_gates {}
+set bank_gates [dict create]
+foreach gate $gates {
+  if {[string match u_context.u_window.* [[[lindex $gate 0] getInst] getName]]} {
+    lappend window_gates $gate
+  } else {
+    dict lappend bank_gates [nearest {*}[lrange $gate 1 2] $centres] $gate
+  }
+}
+
+proc add_gated_tap {name group spine} {
+  set gate_centre [mean_point [lmap sink $group { lrange $sink 1 2 }]]
+  set at [lrange [lindex $group [nearest {*}$gate_centre [lmap sink $group { lrange $sink 1 2 }]]] 1 2]
   set branch [lindex $spine 0]
-  add_tap gated [lindex $branch 0] [lrange $branch 1 2] $at $gates
+  add_tap $name [lindex $branch 0] [lrange $branch 1 2] $at $group
+}
+
+if {[llength $window_gates] > 0} {
+  add_gated_tap gated $window_gates $spine
+}
+foreach k [lsort -integer [dict keys $bank_gates]] {
+  add_gated_tap gated_$k [dict get $bank_gates $k] $spine
 }
 # ===========================================================================
 # Register clock trunk
