@@ -201,6 +201,24 @@ sram-margin:
 	LYSSA_DEF=$(FINAL_DEF) LYSSA_SDC=$(FUNC_SDC) LYSSA_SPEF=$(BUILD)/reports/sram_margin.spef \
 	  $(OPEN_TOOL) scripts/sram_margin.tcl 2>&1 | tee $(BUILD)/reports/sram_margin.rpt
 
+# Cells added after synthesis, by the step that added them and the nets
+# that their repeaters serve, from each stage's database
+ACCOUNT_STAGES := 1_synth 2_1_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 6_final
+ACCOUNT        := $(BUILD)/reports/cells
+
+.PHONY: cell-accounting decap-report
+cell-accounting:
+	mkdir -p $(ACCOUNT)
+	for stage in $(ACCOUNT_STAGES); do \
+	  $(call layout_dump,$(RESULTS)/$$stage.odb,$(ACCOUNT)/$$stage.dump) > $(ACCOUNT)/$$stage.log 2>&1 || exit 1; \
+	done
+	python3 scripts/cell_accounting.py $(ACCOUNT) $(ACCOUNT_STAGES) | tee $(BUILD)/reports/cells.rpt
+
+# Decap count, area and capacitance of the routed layout
+decap-report:
+	mkdir -p $(BUILD)/reports
+	python3 scripts/decap_report.py $(FINAL_DEF) $(BUILD)/reports/decap | tee $(BUILD)/reports/decap.rpt
+
 # ===========================================================================
 # Hand-off views
 # ===========================================================================
