@@ -38,6 +38,7 @@ module lyssa_coder #(
   // -------------------------------------------------------------------------
 
   localparam int CX_BITS = 3 + 2 + 1 + 1 + 4 + 8 + 1 + 1 + 7 + 64 + 1;
+  localparam int CX_HALF = CX_BITS / 2;
 
   logic [CX_BITS-1:0] in_word;
   logic [CX_BITS-1:0] head_word;
@@ -104,19 +105,19 @@ module lyssa_coder #(
   );
 
   always_ff @(posedge head_low_clk) begin
-    head_word[63:0] <= spare_valid ? spare_word[63:0] : in_word[63:0];
+    head_word[CX_HALF-1:0] <= spare_valid ? spare_word[CX_HALF-1:0] : in_word[CX_HALF-1:0];
   end
 
   always_ff @(posedge head_high_clk) begin
-    head_word[CX_BITS-1:64] <= spare_valid ? spare_word[CX_BITS-1:64] : in_word[CX_BITS-1:64];
+    head_word[CX_BITS-1:CX_HALF] <= spare_valid ? spare_word[CX_BITS-1:CX_HALF] : in_word[CX_BITS-1:CX_HALF];
   end
 
   always_ff @(posedge spare_low_clk) begin
-    spare_word[63:0] <= in_word[63:0];
+    spare_word[CX_HALF-1:0] <= in_word[CX_HALF-1:0];
   end
 
   always_ff @(posedge spare_high_clk) begin
-    spare_word[CX_BITS-1:64] <= in_word[CX_BITS-1:64];
+    spare_word[CX_BITS-1:CX_HALF] <= in_word[CX_BITS-1:CX_HALF];
   end
 
   logic [2:0]   head_kind;

@@ -246,8 +246,11 @@ module lyssa_coder_bits (
     end
   end
 
-  logic pk_bits_clk;
-  logic pk_field_clk;
+  logic [63:0] pk_next;
+  logic        pk_bits_clk;
+  logic        pk_field_clk;
+
+  assign pk_next = group_bits | (tail_bits >> group_length);
 
   // packer word clock gates
   lyssa_clock_gate u_pk_bits_gate (
@@ -265,13 +268,14 @@ module lyssa_coder_bits (
   );
 
   always_ff @(posedge pk_bits_clk) begin
-    pk_bits <= group_bits | (tail_bits >> group_length);
+    pk_bits[31:0] <= pk_next[31:0];
   end
 
   always_ff @(posedge pk_field_clk) begin
-    pk_kind  <= record_kind;
-    pk_count <= total;
-    pk_fill  <= record_fill;
+    pk_kind        <= record_kind;
+    pk_count       <= total;
+    pk_bits[63:32] <= pk_next[63:32];
+    pk_fill        <= record_fill;
   end
 
 endmodule

@@ -33,6 +33,7 @@ module lyssa_packer (
   // -------------------------------------------------------------------------
 
   localparam int PK_BITS = 2 + 7 + 64 + 1;
+  localparam int PK_HALF = PK_BITS / 2;
 
   logic [PK_BITS-1:0] in_word;
   logic [PK_BITS-1:0] head_word;
@@ -98,19 +99,19 @@ module lyssa_packer (
   );
 
   always_ff @(posedge head_low_clk) begin
-    head_word[63:0] <= spare_valid ? spare_word[63:0] : in_word[63:0];
+    head_word[PK_HALF-1:0] <= spare_valid ? spare_word[PK_HALF-1:0] : in_word[PK_HALF-1:0];
   end
 
   always_ff @(posedge head_high_clk) begin
-    head_word[PK_BITS-1:64] <= spare_valid ? spare_word[PK_BITS-1:64] : in_word[PK_BITS-1:64];
+    head_word[PK_BITS-1:PK_HALF] <= spare_valid ? spare_word[PK_BITS-1:PK_HALF] : in_word[PK_BITS-1:PK_HALF];
   end
 
   always_ff @(posedge spare_low_clk) begin
-    spare_word[63:0] <= in_word[63:0];
+    spare_word[PK_HALF-1:0] <= in_word[PK_HALF-1:0];
   end
 
   always_ff @(posedge spare_high_clk) begin
-    spare_word[PK_BITS-1:64] <= in_word[PK_BITS-1:64];
+    spare_word[PK_BITS-1:PK_HALF] <= in_word[PK_BITS-1:PK_HALF];
   end
 
   logic [1:0]   head_kind;
