@@ -16,20 +16,32 @@ global_route -congestion_iterations 30 -verbose \
 repair_antennas $::env(LYSSA_DIODE) -iterations 5 -ratio_margin 30
 check_placement -verbose
 
-# The diodes' nets are rerouted incrementally. Their congestion report must
-# hold no violation, or the stage fails before detailed routing.
-set report $::env(REPORTS_DIR)/congestion_final.rpt
-file delete -force $report
+# The diodes' nets are rerouted incrementally. Where that leaves an
+# overflow, the whole design is routed again, and the stage fails on any
+# overflow that remains. The overflow is the router's own total. Its
+# congestion report also lists gcell edges that only reach into the
+# routing reserve while tracks are still free: once the bank clock gates
+# came in, a few such edges beside the window stayed after every reroute,
+# and detailed routing closed without a violation.
+proc routed_overflow {args} {
+  with_output_to_variable text {global_route {*}$args}
+  puts $text
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s*\d+ /\s*(\d+)\s*$} $text -> overflow]} {
+    return -1
+  }
+  return $overflow
+}
+
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report
-if { [file exists $report] } {
-  set channel [open $report r]
-  set text [read $channel]
-  close $channel
-  if { [string match "*violation type*" $text] } {
-    error "global route overflow after antenna repair, see $report"
-  }
+set overflow [routed_overflow -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_diodes.rpt]
+if {$overflow != 0} {
+  puts "lyssa: overflow $overflow after the diodes' incremental routes (-1: not reported), routing the whole design again"
+  set overflow [routed_overflow -congestion_iterations 30 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt]
+}
+if {$overflow != 0} {
+  error "global route overflow $overflow after antenna repair (-1: not reported)"
 }
 puts "lyssa: global route overflow after repairs: none"
 

@@ -105,10 +105,11 @@ export OR_SEED         = 1
 export PRE_CTS_TCL          = $(FLOW_HOOKS)/cts_trunk.tcl
 export POST_CTS_TCL         = $(FLOW_HOOKS)/cts_repair.tcl
 export LYSSA_SDC            = $(LYSSA_ROOT)/constraints/lyssa_cabac_func.sdc
-export LYSSA_CLOCK_TAPS     = 2 2
+export LYSSA_CLOCK_TAPS     = 3 2
 export LYSSA_TRUNK_INVERTER = sky130_fd_sc_hd__clkinv_16
 export LYSSA_TRUNK_SPLIT    = 0.3
 export LYSSA_TRUNK_REACH    = 1000
+export LYSSA_BANK_GATE      = sky130_fd_sc_hd__sdlclkp_4
 
 # Taps balanced to the least spread of their mean arrivals, and axil_clk
 # brought to the mean arrival of clk, in steps of one clkbuf_8 at the slow

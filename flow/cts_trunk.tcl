@@ -241,18 +241,27 @@ foreach gate $gates {
   }
 }
 
-proc add_gated_tap {name group spine} {
+# The bank gates drive up to 64 flops each, and behind a gate of the
+# smallest size the tree builder spent two levels and about 0.65 ns: they
+# take the largest size.
+set strong_gate [$db findMaster $::env(LYSSA_BANK_GATE)]
+dict for {k group} $bank_gates {
+  foreach gate $group {
+    [[lindex $gate 0] getInst] swapMaster $strong_gate
+  }
+}
+
+proc add_gated_tap {name group branch} {
   set gate_centre [mean_point [lmap sink $group { lrange $sink 1 2 }]]
   set at [lrange [lindex $group [nearest {*}$gate_centre [lmap sink $group { lrange $sink 1 2 }]]] 1 2]
-  set branch [lindex $spine 0]
   add_tap $name [lindex $branch 0] [lrange $branch 1 2] $at $group
 }
 
 if {[llength $window_gates] > 0} {
-  add_gated_tap gated $window_gates $spine
+  add_gated_tap gated $window_gates [lindex $spine 0]
 }
 foreach k [lsort -integer [dict keys $bank_gates]] {
-  add_gated_tap gated_$k [dict get $bank_gates $k] $spine
+  add_gated_tap bank_$k [dict get $bank_gates $k] [lindex $spine 0]
 }
 # ===========================================================================
 # Register clock trunk
