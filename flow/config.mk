@@ -77,7 +77,7 @@ export LYSSA_SCAN_CHAINS             = 8
 # at 0.45 one still did, and at 0.40 none, with at most 0.1% of the die
 # above the detailed router's capacity in place of 1.2% (run 006).
 export PLACE_DENSITY          = 0.40
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_KEEP_OVERFLOW      = 0
@@ -110,12 +110,15 @@ export LYSSA_TRUNK_INVERTER = sky130_fd_sc_hd__clkinv_16
 export LYSSA_TRUNK_SPLIT    = 0.3
 export LYSSA_TRUNK_REACH    = 1000
 export LYSSA_BANK_GATE      = sky130_fd_sc_hd__sdlclkp_4
+export LYSSA_GATED_BRANCHES = 3
 
 # Taps balanced to the least spread of their mean arrivals, and axil_clk
 # brought to the mean arrival of clk, in steps of one clkbuf_8 at the slow
 # corner
 export LYSSA_BALANCE_BUFFER = sky130_fd_sc_hd__clkbuf_8
 export LYSSA_BALANCE_STEP   = 0.3
+export LYSSA_GATE_MARGIN    = 0.12
+export LYSSA_GATE_PAD_BUFFER = sky130_fd_sc_hd__clkbuf_2
 
 # Repair after the tree runs in the second hook, on the budgets read again.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -183,6 +183,49 @@ proc pad {inst_name pin_name clock delay x y} {
   puts [format "cts_repair: %s later by %.3f ns with %d buffers" $inst_name [expr {[arrival $pin $clock] - $start}] $step]
 }
 
+# Gates before taps. Behind one gated tap, a gate with few flops comes out
+# earlier than one whose flops take two levels of the builder's tree: the
+# bank gates spread their tap's flops over up to 0.66 ns. Each gate whose
+# flops arrive more than a margin before its tap's mean gets buffers ahead
+# of its clock pin, beside it, for the difference.
+set gate_margin $::env(LYSSA_GATE_MARGIN)
+set gate_pads 0
+foreach tap $lyssa_taps {
+  set gates {}
+  foreach net [tree_nets [$block findNet $tap]] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match *dlclkp* [[$inst getMaster] getName]]} { lappend gates $inst }
+    }
+  }
+  if {[llength $gates] == 0} continue
+  set gate_means {}
+  foreach gate $gates {
+    set pins [flop_pins [[$gate findITerm GCLK] getNet]]
+    if {[llength $pins] == 0} continue
+    set pins [lrange $pins 0 15]
+    dict set gate_means $gate [expr {[tcl::mathop::+ {*}[lmap pin $pins { arrival $pin clk }]] / [llength $pins]}]
+  }
+  set target [expr {[tcl::mathop::+ {*}[dict values $gate_means]] / [dict size $gate_means]}]
+  dict for {gate mean} $gate_means {
+    if {$target - $mean <= $gate_margin} continue
+    set name [$gate getName]
+    set start [arrival $name/CLK clk]
+    lassign [box_centre [$gate getBBox]] x y
+    set count 0
+    while {[arrival $name/CLK clk] - $start < $target - $mean - $gate_margin / 2 && $count < 4} {
+      insert_buffer -buffer_cell $::env(LYSSA_GATE_PAD_BUFFER) -load_pins [get_pins $name/CLK] \
+        -location [list $x [expr {$y + 3.0 * $count}]] -buffer_name gate_pad_$gate_pads -net_name gate_pad_${gate_pads}_y
+      estimate_parasitics -placement
+      incr count
+      incr gate_pads
+    }
+  }
+  puts [format "cts_repair: %s gates' flops at %.3f ns mean, %d gates" $tap $target [dict size $gate_means]]
+}
+puts "cts_repair: $gate_pads buffers ahead of clock gates"
+
 # Taps first. Each tap can take whole balance buffers only, so the counts
 # are chosen together to give the least spread of the taps' mean arrivals,
 # with the fewest buffers among equal spreads. Bringing each tap within half

@@ -226,11 +226,13 @@ foreach centre $centres group $members {
 }
 
 # Gated taps: one for the window's clock gates, and one for the other clock
-# gates of each cluster, at the gate nearest their centre. All branch off
-# the first spine stage, the earliest upright output (the root inverts), so
-# that a gate and the tree behind it start early by about the stages that
-# the cluster's own tap has after the hub. A gate far from the window on the
-# window's tap would pull the window's flops late with its long branch.
+# gates of each cluster, at the gate nearest their centre. A gate far from
+# the window on the window's tap would pull the window's flops late with its
+# long branch. A gate and the tree behind it take about two trunk stages,
+# so the gated branches leave from roots of their own under the pin, each
+# an odd number of stages from its tap and at least two fewer than the
+# cluster taps behind the spine. Hung on the first spine stage instead, six
+# branches slowed that stage, and every tap behind it, by about 0.3 ns.
 set window_gates {}
 set bank_gates [dict create]
 foreach gate $gates {
@@ -251,17 +253,38 @@ dict for {k group} $bank_gates {
   }
 }
 
-proc add_gated_tap {name group branch} {
-  set gate_centre [mean_point [lmap sink $group { lrange $sink 1 2 }]]
-  set at [lrange [lindex $group [nearest {*}$gate_centre [lmap sink $group { lrange $sink 1 2 }]]] 1 2]
-  add_tap $name [lindex $branch 0] [lrange $branch 1 2] $at $group
-}
-
+set gated_groups {}
 if {[llength $window_gates] > 0} {
-  add_gated_tap gated $window_gates [lindex $spine 0]
+  lappend gated_groups gated $window_gates
 }
 foreach k [lsort -integer [dict keys $bank_gates]] {
-  add_gated_tap bank_$k [dict get $bank_gates $k] [lindex $spine 0]
+  lappend gated_groups bank_$k [dict get $bank_gates $k]
+}
+
+# Each gated root, beside the clk root in the top row, drives at most the
+# branches given; its stages start from a lane 75 um below the core edge.
+set per_root $::env(LYSSA_GATED_BRANCHES)
+set width    [um [$inverter getWidth]]
+set index    0
+foreach {name group} $gated_groups {
+  set root_index [expr {$index / $per_root}]
+  if {$index % $per_root == 0} {
+    set gated_root [list [expr {[lindex $root 0] - ($root_index + 1) * ($width + 1.0)}] [lindex $root 1]]
+    set gated_root_net [add_stage clk_trunk_gated_root_$root_index {*}$gated_root $clock_net]
+    set gated_lane [list [lindex $gated_root 0] [expr {[lindex $gated_root 1] - 75.0}]]
+  }
+  set gate_centre [mean_point [lmap sink $group { lrange $sink 1 2 }]]
+  set at [lrange [lindex $group [nearest {*}$gate_centre [lmap sink $group { lrange $sink 1 2 }]]] 1 2]
+  set tap_net [lindex [run_to $gated_root_net $gated_lane $at clk_tap_$name 1] end 0]
+  set lyssa_trunk [lrange $lyssa_trunk 0 end-1]
+  foreach sink $group {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  lappend lyssa_taps [$tap_net getName]
+  puts [format "cts_trunk: tap %-6s at %7.1f %7.1f, %5d gates, from gated root %d" $name {*}$at [llength $group] $root_index]
+  incr index
 }
 # ===========================================================================
 # Register clock trunk

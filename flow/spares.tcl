@@ -91,6 +91,18 @@ while {1} {
   }]
 }
 
+# The clock roots stand in the top rows under the clock pins: a cluster
+# that would land within 60 um of a clock pin moves 60 um south.
+foreach pin {clk axil_clk} {
+  set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+  set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set pin_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set anchors [lmap anchor $anchors {
+    lassign $anchor x y
+    expr {hypot($x - $pin_x, $y - $pin_y) < 60.0 ? [list $x [expr {$y - 60.0}]] : $anchor}
+  }]
+}
+
 # ===========================================================================
 # Clusters
 # ===========================================================================

@@ -24,10 +24,17 @@ for {set round 1} {1} {incr round} {
   if {$off eq "" || $round > 5} break
   puts "trunk_repair: round $round, segments off the rule:\n$off"
 
-  set names [exec python3 $root/scripts/nets_near.py $work/routed.def $work/off.txt 20.0]
+  # the reach grows by 20 um a round, as a fault that stays needs more room
+  set names [exec python3 $root/scripts/nets_near.py $work/routed.def $work/off.txt [expr {20.0 * $round}]]
   global_route -start_incremental
+  # DEF escapes the brackets of bus bits, the database does not
   foreach name $names {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} {
+      error "trunk_repair: no net $name"
+    }
+    set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental

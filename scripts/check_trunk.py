@@ -7,10 +7,12 @@
 #                [--off FILE]
 #
 # A clock's trunk is every net from its pin through repeaters up to the
-# inputs of its taps (clk_tap_N and clk_tap_gated for clk, axil_tap for
+# inputs of its taps (clk_tap_N, clk_tap_gated and clk_tap_bank_N for clk, axil_tap for
 # axil_clk). Each of its wire segments is listed with its layer and width.
 # A segment is off the rule when it lies on met3 or met4 under twice the
 # layer's least width, or on another layer for longer than a pin access.
+# A piece that DEF marks TAPER and that is no longer than 1 um is the
+# router's taper into a via over a pin, and passes.
 # Exits 1 on any such segment, on a trunk rule under twice the least
 # spacing, on a tap fewer than two buffer levels from the pin, or when no
 # trunk is found for a pin. With --off, each segment off the rule is also
@@ -24,7 +26,8 @@ import sys
 
 TRUNK_LAYERS = ("met3", "met4")
 ACCESS_UM = 15.0
-TAP = re.compile(r"^(clk_tap_(\d+|gated)|axil_tap)$")
+TAPER_UM = 1.0
+TAP = re.compile(r"^(clk_tap_(\d+|gated|bank_\d+)|axil_tap)$")
 LEAST_LEVELS = 2
 REPEATER = re.compile(r"__\w*(buf|inv)\w*_\d+$")
 
@@ -217,7 +220,10 @@ def check_pin(pin, rules, ndrs, masters, nets, off):
                 width = ndrs.get(taper, {}).get(layer, {}).get("width", least)
             else:
                 width = ndr.get(layer, {}).get("width", least)
-            if layer in TRUNK_LAYERS:
+            if layer in TRUNK_LAYERS and taper == "default" and length <= TAPER_UM:
+                # the router's own taper into a via over a pin
+                verdict = "taper"
+            elif layer in TRUNK_LAYERS:
                 verdict = "ok" if width >= 2 * least - 1e-6 else f"off: under twice {least:.3f} um"
             else:
                 verdict = "access" if length <= ACCESS_UM else f"off: {layer} past a pin access"
