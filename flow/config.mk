@@ -117,7 +117,7 @@ export LYSSA_GATED_BRANCHES = 3
 # corner
 export LYSSA_BALANCE_BUFFER = sky130_fd_sc_hd__clkbuf_8
 export LYSSA_BALANCE_STEP   = 0.3
-export LYSSA_GATE_MARGIN    = 0.12
+export LYSSA_GATE_MARGIN    = 0.08
 export LYSSA_GATE_PAD_BUFFER = sky130_fd_sc_hd__clkbuf_2
 
 # Repair after the tree runs in the second hook, on the budgets read again.

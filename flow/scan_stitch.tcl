@@ -58,7 +58,11 @@ foreach inst [$block getInsts] {
 # Order
 # ===========================================================================
 
-# Flops are taken in bands 20 um tall, west to east and back again.
+# Flops are taken in bands 20 um tall, west to east and back again, and
+# the flops behind one clock gate one after another, where the gate's first
+# flop falls in that order. Chains that passed from gate to gate at every
+# few flops took about 1,200 hold buffers on their scan inputs, since the
+# gated branches arrive apart by up to the margin of their balance.
 proc snake {flops} {
   set band [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set keyed {}
@@ -68,7 +72,28 @@ proc snake {flops} {
     set along [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $along $flop]
   }
-  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+  set groups [dict create]
+  set free 0
+  foreach flop $ordered {
+    set net [[[lindex $flop 0] findITerm [expr {[lindex $flop 3] eq "fall" ? "CLK_N" : "CLK"}]] getNet]
+    set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+    if {[string match *dlclkp* [gate_of $net]]} {
+      dict lappend groups $key $flop
+    } else {
+      dict lappend groups [list free [incr free]] $flop
+    }
+  }
+  concat {*}[dict values $groups]
+}
+
+# Master of the cell that drives a net, or nothing
+proc gate_of {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [[[$iterm getInst] getMaster] getName] }
+  }
+  return ""
 }
 
 # Falling-edge flops lead their chain, so that no bit is lost where a chain
