@@ -7,6 +7,8 @@
 #
 # With EQUIV_SCAN=1 the netlist holds stitched scan chains: scan_en and
 # scan_mode are held at 0, and scan_out is taken off both designs.
+# EQUIV_LET_OFF names a file of netlist instances, one a line, that the
+# check drops (spare cells left unused), and EQUIV_THREADS its threads.
 
 set -eu
 
@@ -47,6 +49,13 @@ else
   cp "$netlist" "$work/in/net.v"
 fi
 
+let_off=""
+if [ -n "${EQUIV_LET_OFF:-}" ]; then
+  [ -s "$EQUIV_LET_OFF" ] || { echo "eqcheck.sh: no instances in $EQUIV_LET_OFF" >&2; exit 4; }
+  names=$(awk 'NF { printf "%s\x27%s\x27", (n++ ? ", " : ""), $1 }' "$EQUIV_LET_OFF")
+  let_off="ignored_cells: [$names]"
+fi
+
 lib_flags=""
 lib_list=""
 for lib in $libs; do
@@ -76,8 +85,9 @@ coarse_cells: true
 clock: ['clk', 'axil_clk']
 control_rule: off
 $constants
+$let_off
 hints: ['in/stages']
-threads: 8
+threads: ${EQUIV_THREADS:-8}
 budget_wall_s: 3600
 report_json: 'report.json'
 log_file: 'eqcheck.log'

@@ -35,6 +35,10 @@ layout_to_def = LYSSA_ODB=$(1) LYSSA_DEF=$(2) $(PNR_EXE) -exit -no_init -no_spla
 # without its physical-only cells
 layout_netlist = LYSSA_ODB=$(1) LYSSA_NETLIST=$(2) $(PNR_EXE) -exit -no_init -no_splash scripts/odb_to_netlist.tcl
 
+# $(call layout_eco): the metal-only ECO of flow/eco.tcl on a copy of a
+# routed database, which it reads and writes as the environment names them
+layout_eco = $(PNR_EXE) -exit -no_init -no_splash -threads $(THREADS) flow/eco.tcl
+
 # $(call layout_views): hand-off views of the routed layout, one part a
 # session as scripts/handoff_views.tcl reads them from the environment
 layout_views = $(PNR_EXE) -exit -no_init -no_splash scripts/handoff_views.tcl
@@ -44,7 +48,8 @@ layout_views = $(PNR_EXE) -exit -no_init -no_splash scripts/handoff_views.tcl
 # ===========================================================================
 
 # $(call equivalence,WORK_DIR,NETLIST,STAGES,TOP,FILES): netlist against RTL
-equivalence = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5)
+equivalence = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) EQUIV_THREADS=$(THREADS) \
+  tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5)
 
 # ===========================================================================
 # Simulation
