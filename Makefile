@@ -348,6 +348,117 @@ signoff: gds
 	exit $$status
 
 # ===========================================================================
+# Metal-only ECO on the spare cells of release 1.1
+# ===========================================================================
+
+# The change is a patch to a copy of rtl/ under build/eco, and flow/eco.tcl
+# maps it onto the spare cells of a copy of the 1.1 routed database, whose
+# folder ECO_BASE names (6_final.odb, lyssa_cabac_final.def, NAMES.txt).
+# rtl/ and the base's scripts stay as they are.
+ECO_BASE     ?= build/base
+ECO          := build/eco
+ECO_PATCH    := eco/error_seen.patch
+ECO_BENCH    := eco/lyssa_eco_tb.sv
+ECO_RTL      := $(ECO)/rtl
+ECO_FILES     = $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_FILES))
+ECO_DESIGN   := $(ECO)/design.json
+ECO_SYNTH    := $(ECO)/synth
+ECO_NETLIST  := $(ECO_SYNTH)/$(TOP).v
+ECO_START    := $(ECO)/start
+ECO_LAYOUT   := $(ECO)/layout
+ECO_DEF      := $(ECO)/$(TOP)_eco.def
+ECO_GDS      := $(ECO)/$(TOP).gds
+ECO_ROUTED   := $(ECO)/$(TOP)_eco.v
+ECO_WORK     := $(abspath $(ECO)/orfs)
+ECO_RESULTS  := $(ECO_WORK)/results/sky130hd/$(TOP)/eco
+
+ECO_FLOW = mkdir -p $(ECO_WORK) && env LYSSA_BUILD=$(abspath $(BUILD)) \
+  $(MAKE) --no-print-directory -C $(ECO_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(THREADS) $(FLOW_TOOLS)
+
+.PHONY: eco eco-rtl eco-synth eco-layout eco-equivalence eco-equivalence-negative eco-bench eco-signoff
+
+$(ECO)/rtl.done: $(ECO_PATCH) $(RTL_FILES) design.json scripts/eco_design.py
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO)
+	cp -r rtl $(ECO_RTL)
+	patch -p1 -d $(ECO) --forward --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 scripts/eco_design.py design.json $(ECO_RTL) > $(ECO_DESIGN)
+	touch $@
+
+eco-rtl: $(ECO)/rtl.done
+
+$(ECO_NETLIST): $(ECO)/rtl.done $(VIEWS)/views.done $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	mkdir -p $(ECO_SYNTH)
+	env LYSSA_SCAN_FREE=1 $(call synthesize,$(ECO_SYNTH),$(VIEWS),$(FUNC_SDC),$(THREADS),$(TOP),$(ECO_FILES)) \
+	  2>&1 | tee $(ECO_SYNTH)/synth.log
+
+eco-synth: $(ECO_NETLIST)
+
+# The base is copied afresh on every run, and the ECO's DEF goes through
+# the flow's own GDS merge and the port copy of FINAL_GDS.
+eco-layout: $(VIEWS)/views.done
+	rm -rf $(ECO_START) $(ECO_LAYOUT) $(ECO_WORK)
+	mkdir -p $(ECO_START) $(ECO_LAYOUT) $(ECO_RESULTS) $(ECO_WORK)/logs/sky130hd/$(TOP)/eco
+	for file in 6_final.odb $(TOP)_final.def NAMES.txt; do \
+	  cp $(ECO_BASE)/$$file $(ECO_START)/ || exit 1; \
+	done
+	LYSSA_ECO_START=$(ECO_START)/6_final.odb LYSSA_ECO_NAMES=$(ECO_START)/NAMES.txt LYSSA_ECO_OUT=$(ECO_LAYOUT) \
+	  $(layout_eco) 2>&1 | tee $(ECO_LAYOUT)/eco.log
+	cp $(ECO_LAYOUT)/$(TOP)_eco.def $(ECO_DEF)
+	$(call layout_netlist,$(ECO_LAYOUT)/$(TOP)_eco.odb,$(ECO_ROUTED))
+	cp $(ECO_DEF) $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW) do-gds
+	klayout -b -r scripts/gds_pins.py -rd in_gds=$(ECO_RESULTS)/6_final.gds -rd out_gds=$(ECO_GDS) -rd top=$(TOP)
+
+# The ECO's routed netlist against the patched RTL, scan held off and the
+# unused spares let off by name
+eco-equivalence: $(ECO_NETLIST)
+	test -s $(ECO_ROUTED)
+	EQUIV_SCAN=1 EQUIV_LET_OFF=$(ECO_LAYOUT)/spares_unused.txt \
+	  $(call equivalence,$(ECO)/equivalence,$(ECO_ROUTED),$(ECO_SYNTH)/stages,$(TOP),$(ECO_FILES))
+
+# The same proof on a copy with the data inputs of the spare mux swapped
+# must end in a difference (exit 1).
+eco-equivalence-negative: $(ECO_NETLIST)
+	mkdir -p $(ECO)/negative
+	python3 scripts/swap_pins.py $(ECO_ROUTED) \
+	  $$(awk '$$1 == "select" { print $$2 }' $(ECO_LAYOUT)/spares_used.txt) A0 A1 > $(ECO)/negative/$(TOP)_swapped.v
+	status=0; \
+	EQUIV_SCAN=1 EQUIV_LET_OFF=$(ECO_LAYOUT)/spares_unused.txt \
+	  $(call equivalence,$(ECO)/equivalence_negative,$(ECO)/negative/$(TOP)_swapped.v,$(ECO_SYNTH)/stages,$(TOP),$(ECO_FILES)) \
+	  > $(ECO)/negative/equivalence.log 2>&1 || status=$$?; \
+	grep -h 'Verdict' $(ECO)/negative/equivalence.log $(ECO)/equivalence_negative/eqcheck.log | tail -n 1; \
+	test $$status -eq 1
+
+# The ECO bench passes on the patched RTL and on the ECO's routed netlist,
+# and fails on the unpatched RTL.
+ECO_SRAM_MODELS := $(foreach macro,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'),tb/models/$(macro).v)
+
+eco-bench: $(ECO)/rtl.done
+	mkdir -p $(ECO)/bench
+	$(GATE_SIM) $(ECO)/bench/patched lyssa_eco_tb $(ECO_FILES) $(ECO_SRAM_MODELS) $(ECO_BENCH) \
+	  > $(ECO)/bench/patched.log 2>&1; grep -q '^BENCH PASS' $(ECO)/bench/patched.log
+	$(GATE_SIM) $(ECO)/bench/routed lyssa_eco_tb $(ECO_ROUTED) $(ECO_SRAM_MODELS) $(ECO_BENCH) \
+	  > $(ECO)/bench/routed.log 2>&1; grep -q '^BENCH PASS' $(ECO)/bench/routed.log
+	! $(GATE_SIM) $(ECO)/bench/unpatched lyssa_eco_tb $(RTL_FILES) $(ECO_SRAM_MODELS) $(ECO_BENCH) \
+	  > $(ECO)/bench/unpatched.log 2>&1
+	grep -q '^BENCH FAIL' $(ECO)/bench/unpatched.log
+	grep -h '^BENCH' $(ECO)/bench/patched.log $(ECO)/bench/routed.log $(ECO)/bench/unpatched.log
+
+eco-signoff:
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+# Every step in order from the routed base; the first failure stops it.
+eco:
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-equivalence
+	$(MAKE) --no-print-directory eco-equivalence-negative
+	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory eco-signoff
+
+# ===========================================================================
 # Function and CI
 # ===========================================================================
 

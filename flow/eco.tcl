@@ -1,0 +1,250 @@
+# ---------------------------------------------------------------------------
+# eco.tcl: CONFIG error flag on spare cells, metal only
+# ---------------------------------------------------------------------------
+
+read_db $::env(LYSSA_ECO_START)
+set block [ord::get_db_block]
+set out   $::env(LYSSA_ECO_OUT)
+
+# as in the flow's routing stage
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1-met4 0.2
+set_global_routing_layer_adjustment met1-met3 0.05
+
+set cells_before [llength [$block getInsts]]
+
+# ===========================================================================
+# Spare cells
+# ===========================================================================
+
+set spares {}
+set channel [open $::env(LYSSA_ECO_NAMES)]
+foreach name [split [string trim [read $channel]] \n] {
+  set name [string trim $name]
+  if {$name eq ""} continue
+  if {![string match spare_* $name] || [$block findInst $name] eq "NULL"} {
+    error "eco: spare $name is not in the database"
+  }
+  lappend spares $name
+}
+close $channel
+puts "eco: [llength $spares] spare cells listed"
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "eco: no instance $name" }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} { error "eco: [$inst getName]/$pin is open" }
+  return $net
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The unused spare of a master nearest to a point. Each spare is taken once.
+set used {}
+proc take_spare {role pattern point} {
+  global spares used
+  lassign $point x y
+  set best ""
+  foreach name $spares {
+    if {[dict exists $used $name]} continue
+    set inst [find_inst $name]
+    if {![regexp $pattern [[$inst getMaster] getName]]} continue
+    lassign [centre $inst] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco: no spare left for $role ($pattern)" }
+  dict set used [$best getName] $role
+  puts [format "eco: %-8s %-24s %s, %.1f um from the loads" $role [$best getName] \
+    [[$best getMaster] getName] [expr {$best_distance / 1000.0}]]
+  return $best
+}
+
+# Pins move from their old nets, spare ties among them, to new ones. Every
+# net that gains or loses a pin is routed again.
+set touched {}
+proc rewire {inst pin net} {
+  global touched
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set touched [$net getName] 1
+}
+
+proc new_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+# ===========================================================================
+# Nets of the base
+# ===========================================================================
+
+set rdata_31 [find_inst {u_regs.u_axil.s_axil_rdata[31]$_DFFE_PP_}]
+set bresp_1  [find_inst {u_regs.u_axil.s_axil_bresp[1]$_DFFE_PP0P_}]
+set rresp_1  [find_inst {u_regs.u_axil.s_axil_rresp[1]$_DFFE_PP0P_}]
+set rdata_1  [find_inst {u_regs.u_axil.s_axil_rdata[1]$_DFFE_PP_}]
+
+set rdata_31_data [pin_net $rdata_31 D]
+
+# Bit 1 is the only CONFIG bit that reads 1, so the gate that loads rdata[1]
+# takes the CONFIG read select on its C1 input.
+set config_gate ""
+foreach iterm [[pin_net $rdata_1 D] getITerms] {
+  if {[$iterm isOutputSignal]} { set config_gate [$iterm getInst] }
+}
+if {$config_gate eq "" || ![string match *__a221o_* [[$config_gate getMaster] getName]]} {
+  error "eco: rdata\[1\] is not loaded by an a221o"
+}
+set config_select [pin_net $config_gate C1]
+puts "eco: CONFIG read select [$config_select getName] from [$config_gate getName]"
+
+set loads {}
+foreach inst [list $rdata_31 $bresp_1 $rresp_1 $config_gate] {
+  lappend loads [centre $inst]
+}
+set x 0
+set y 0
+foreach point $loads {
+  incr x [lindex $point 0]
+  incr y [lindex $point 1]
+}
+set point [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+
+# ===========================================================================
+# Patch
+# ===========================================================================
+
+global_route -start_incremental
+
+set flag   [take_spare flag   {__dfrtp_} $point]
+set either [take_spare either {__nor2_[0-9]} $point]
+set held   [take_spare held   {__inv_[0-9]} $point]
+set next   [take_spare next   {__nand2_[0-9]} $point]
+set select [take_spare select {__mux2_[0-9]} $point]
+
+# clock and reset of the register half's flop nearest the spare flop
+lassign [centre $flag] fx fy
+set nearest ""
+foreach inst [$block getInsts] {
+  if {![string match u_regs.u_axil.* [$inst getName]] || [$inst findITerm RESET_B] eq "NULL"} continue
+  lassign [centre $inst] cx cy
+  set distance [expr {abs($cx - $fx) + abs($cy - $fy)}]
+  if {$nearest eq "" || $distance < $nearest_distance} {
+    set nearest $inst
+    set nearest_distance $distance
+  }
+}
+set clock [pin_net $nearest CLK]
+set reset [pin_net $nearest RESET_B]
+puts "eco: clock [$clock getName] and reset [$reset getName] from [$nearest getName]"
+
+set error_none   [new_net eco_error_none]
+set error_seen   [new_net eco_error_seen]
+set error_seen_n [new_net eco_error_seen_n]
+set error_next   [new_net eco_error_next]
+set config_31    [new_net eco_config_31]
+
+# next = seen | bresp[1] | rresp[1]
+rewire $either A [pin_net $bresp_1 Q]
+rewire $either B [pin_net $rresp_1 Q]
+rewire $either Y $error_none
+rewire $held A $error_seen
+rewire $held Y $error_seen_n
+rewire $next A $error_none
+rewire $next B $error_seen_n
+rewire $next Y $error_next
+
+rewire $flag D $error_next
+rewire $flag CLK $clock
+rewire $flag RESET_B $reset
+rewire $flag Q $error_seen
+
+# rdata[31] takes the flag while the select is high, when the old data
+# input is 0.
+rewire $select A0 $rdata_31_data
+rewire $select A1 $error_seen
+rewire $select S $config_select
+rewire $select X $config_31
+rewire $rdata_31 D $config_31
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+
+proc reroute {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::out/eco_drc.rpt -verbose 1
+}
+
+reroute [dict keys $touched]
+puts "eco: [dict size $touched] nets routed again: [lsort [dict keys $touched]]"
+
+# A rerouted net with an antenna fault gets the nearest spare diode.
+set faults 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[check_antennas -net $name] == 0} continue
+  incr faults
+  global_route -start_incremental
+  set diode [take_spare "diode" {__diode_} [centre [[lindex [$net getITerms] 0] getInst]]]
+  rewire $diode DIODE $net
+  reroute [list $name]
+}
+puts "eco: rerouted nets with antenna faults: $faults"
+
+set violations [check_antennas -report_file $out/antennas.rpt]
+if {$violations != 0} {
+  error "eco: $violations nets break antenna rules, see $out/antennas.rpt"
+}
+if {[file size $out/eco_drc.rpt] > 0} {
+  error "eco: routing violations, see $out/eco_drc.rpt"
+}
+
+# Fill cells stay where they are: the spares were placed before them, and
+# no cell moves. The block has no metal fill.
+global_connect
+check_placement -verbose
+
+if {[llength [$block getInsts]] != $cells_before} {
+  error "eco: cell count changed from $cells_before to [llength [$block getInsts]]"
+}
+
+# ===========================================================================
+# Results
+# ===========================================================================
+
+write_db $out/lyssa_cabac_eco.odb
+write_def $out/lyssa_cabac_eco.def
+
+set channel [open $out/spares_used.txt w]
+dict for {name role} $used {
+  puts $channel "$role $name"
+}
+close $channel
+
+set channel [open $out/spares_unused.txt w]
+foreach name $spares {
+  if {![dict exists $used $name]} { puts $channel $name }
+}
+close $channel
+puts "eco: [dict size $used] spares used, [expr {[llength $spares] - [dict size $used]}] left"
