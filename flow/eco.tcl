@@ -19,9 +19,9 @@ set cells_before [llength [$block getInsts]]
 
 set spares {}
 set channel [open $::env(LYSSA_ECO_NAMES)]
-foreach name [split [string trim [read $channel]] \n] {
-  set name [string trim $name]
-  if {$name eq ""} continue
+foreach line [split [read $channel] \n] {
+  set name [lindex [string trim $line] 0]
+  if {$name eq "" || [string match #* $name]} continue
   if {![string match spare_* $name] || [$block findInst $name] eq "NULL"} {
     error "eco: spare $name is not in the database"
   }
@@ -66,7 +66,7 @@ proc take_spare {role pattern point} {
   }
   if {$best eq ""} { error "eco: no spare left for $role ($pattern)" }
   dict set used [$best getName] $role
-  puts [format "eco: %-8s %-24s %s, %.1f um from the loads" $role [$best getName] \
+  puts [format "eco: %-8s %-24s %s, %.1f um away" $role [$best getName] \
     [[$best getMaster] getName] [expr {$best_distance / 1000.0}]]
   return $best
 }
@@ -74,16 +74,32 @@ proc take_spare {role pattern point} {
 # Pins move from their old nets, spare ties among them, to new ones. Every
 # net that gains or loses a pin is routed again.
 set touched {}
+# Spares and their ties may be held with dont_touch, which refuses any
+# connection; it is lifted for the change and set back after it.
 proc rewire {inst pin net} {
   global touched
+  set names [list [$net getName]]
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
+  set held {}
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      lappend held $object
+      $object setDoNotTouch 0
+    }
+  }
   if {$old ne "NULL"} {
-    dict set touched [$old getName] 1
+    lappend names [$old getName]
     $iterm disconnect
   }
   $iterm connect $net
-  dict set touched [$net getName] 1
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  foreach name $names {
+    dict set touched $name 1
+  }
+  return $names
 }
 
 proc new_net {name} {
@@ -197,20 +213,20 @@ proc reroute {names} {
 }
 
 reroute [dict keys $touched]
-puts "eco: [dict size $touched] nets routed again: [lsort [dict keys $touched]]"
 
-# A rerouted net with an antenna fault gets the nearest spare diode.
+# A rerouted net with an antenna fault gets the nearest spare diode, and the
+# net and the diode's old tie are routed again.
 set faults 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {[check_antennas -net $name] == 0} continue
   incr faults
   global_route -start_incremental
-  set diode [take_spare "diode" {__diode_} [centre [[lindex [$net getITerms] 0] getInst]]]
-  rewire $diode DIODE $net
-  reroute [list $name]
+  set diode [take_spare diode {__diode_} [centre [[lindex [$net getITerms] 0] getInst]]]
+  reroute [rewire $diode DIODE $net]
 }
 puts "eco: rerouted nets with antenna faults: $faults"
+puts "eco: [dict size $touched] nets routed again: [lsort [dict keys $touched]]"
 
 set violations [check_antennas -report_file $out/antennas.rpt]
 if {$violations != 0} {
