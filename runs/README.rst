@@ -23,6 +23,7 @@ Run   Stage reached   WNS     TNS    Hold   Overflow   DRC       Area (um2)
 008   bench, mutants  n/a     n/a    n/a    n/a        n/a       n/a
 009   GDS             +0.722  0      +0.067 0          0         2,540,418
 010   sign-off        +0.722  0      +0.067 0          0         2,540,418
+011   ECO rehearsal   +0.722  0      +0.067 n/a        15        2,540,497
 ===== =============== ======= ====== ====== ========== ========= ============
 
 Area is the instances' area (cells and macros) in run 001, and cell area after
@@ -41,3 +42,5 @@ the sign-off command's slack, electrical, clocks, placement and routing
 checks alone, and its DRC column is the router's count. Run 010 is the
 release run: ``make signoff`` and ``.ci/run`` from clean clones of commit
 8edf70b.
+Run 011 rehearses the CONFIG flag ECO on stand-in spares added to a copy of
+run 010's layout; its DRC markers lie in the stand-ins' rows alone.
