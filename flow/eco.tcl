@@ -117,14 +117,14 @@ set rdata_1  [find_inst {u_regs.u_axil.s_axil_rdata[1]$_DFFE_PP_}]
 
 set rdata_31_data [pin_net $rdata_31 D]
 
-# Bit 1 is the only CONFIG bit that reads 1, so the gate that loads rdata[1]
-# takes the CONFIG read select on its C1 input.
+# Bit 1 is the only CONFIG bit that reads 1, so the a221o that drives the
+# data input of rdata[1] takes the CONFIG read select on its C1 input.
 set config_gate ""
 foreach iterm [[pin_net $rdata_1 D] getITerms] {
   if {[$iterm isOutputSignal]} { set config_gate [$iterm getInst] }
 }
 if {$config_gate eq "" || ![string match *__a221o_* [[$config_gate getMaster] getName]]} {
-  error "eco: rdata\[1\] is not loaded by an a221o"
+  error "eco: the data input of rdata\[1\] is not driven by an a221o"
 }
 set config_select [pin_net $config_gate C1]
 puts "eco: CONFIG read select [$config_select getName] from [$config_gate getName]"
