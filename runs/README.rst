@@ -24,6 +24,7 @@ Run   Stage reached   WNS     TNS    Hold   Overflow   DRC       Area (um2)
 009   GDS             +0.722  0      +0.067 0          0         2,540,418
 010   sign-off        +0.722  0      +0.067 0          0         2,540,418
 011   ECO rehearsal   +0.722  0      +0.067 n/a        15        2,540,497
+012   ECO, spare base n/a     n/a    n/a    n/a        0         n/a
 ===== =============== ======= ====== ====== ========== ========= ============
 
 Area is the instances' area (cells and macros) in run 001, and cell area after
@@ -44,3 +45,6 @@ release run: ``make signoff`` and ``.ci/run`` from clean clones of commit
 8edf70b.
 Run 011 rehearses the CONFIG flag ECO on stand-in spares added to a copy of
 run 010's layout; its DRC markers lie in the stand-ins' rows alone.
+Run 012 makes that ECO on the candidate 1.1 base with spare cells; its DRC
+column is the router's count, and only the layout checks of the sign-off
+command ran.
