@@ -37,7 +37,8 @@ failed it::
 The ECO testbench passed on the patched RTL and on the routed ECO netlist,
 and failed on the unpatched RTL with four CONFIG reads of 0x00000002. The
 three checks took 2 minutes on 2 threads. The sign-off command's checks of
-the layout change are given in the following table.
+the layout change, which took 8 minutes on 2 threads, are given in the
+following table.
 
 =========== ===========================================================
 Check       Result
@@ -47,8 +48,12 @@ grid        pass, 7 of 7
 antenna     pass, 1 of 1
 placement   pass, 4 of 4
 frozen      pass, 3 of 3 (base layers, pins, outline)
-routing     not finished when this record was written
+routing     pass, 6 of 6
 =========== ===========================================================
+
+The frozen check counted no cell added, removed, moved or resized and 12
+nets rerouted, and the router's checker found no violation on the 50,942
+placed cells.
 
 2 Unchecked
 ===========
