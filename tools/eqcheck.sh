@@ -7,6 +7,8 @@
 #
 # With EQUIV_SCAN=1 the netlist holds stitched scan chains: scan_en and
 # scan_mode are held at 0, and scan_out is taken off both designs.
+# EQUIV_LET_OFF names a file of netlist instances, one a line, that the
+# check drops (spare cells left unused), and EQUIV_THREADS its threads.
 
 set -eu
 
@@ -47,17 +49,12 @@ else
   cp "$netlist" "$work/in/net.v"
 fi
 
-# Spare cells (instances named spare_*) are let off by name: their outputs
-# are open and their inputs tied, and they are not in the RTL. Spares that
-# an ECO put to use are named in EQUIV_SPARES_USED and stay.
-used=" ${EQUIV_SPARES_USED:-} "
-awk -v used="$used" '
-  /^ *sky130_fd_sc_hd__[a-z0-9_]+ spare_[0-9]+_/ && index(used, " " $2 " ") == 0 { skip = 1; count++ }
-  !skip { print }
-  skip && /\);/ { skip = 0 }
-  END { print count + 0 > "/dev/stderr" }' "$work/in/net.v" > "$work/in/net_free.v" 2> "$work/in/spares.count"
-mv "$work/in/net_free.v" "$work/in/net.v"
-echo "eqcheck.sh: $(cat "$work/in/spares.count") spare cells let off by name"
+let_off=""
+if [ -n "${EQUIV_LET_OFF:-}" ]; then
+  [ -s "$EQUIV_LET_OFF" ] || { echo "eqcheck.sh: no instances in $EQUIV_LET_OFF" >&2; exit 4; }
+  names=$(awk 'NF { printf "%s\x27%s\x27", (n++ ? ", " : ""), $1 }' "$EQUIV_LET_OFF")
+  let_off="ignored_cells: [$names]"
+fi
 
 lib_flags=""
 lib_list=""
@@ -88,8 +85,9 @@ coarse_cells: true
 clock: ['clk', 'axil_clk']
 control_rule: off
 $constants
+$let_off
 hints: ['in/stages']
-threads: 8
+threads: ${EQUIV_THREADS:-8}
 budget_wall_s: 3600
 report_json: 'report.json'
 log_file: 'eqcheck.log'
