@@ -16,6 +16,36 @@ global_route -congestion_iterations 30 -verbose \
 repair_antennas $::env(LYSSA_DIODE) -iterations 5 -ratio_margin 30
 check_placement -verbose
 
+# The diodes and the gates that stand in for them load nets after the
+# flow's repair. Slew is repaired again on the routes, with 20% of each
+# limit in hand: twelve SRAM data inputs on 600 um nets came out at up to
+# 1.11 ns once extracted, against the 1.0 ns limit. The cells from the
+# syntax inputs to their first flops keep the sizes that hold repair gave
+# them: resized here, one syn_data path then missed hold at the fast corner
+# by 0.047 ns.
+set held {}
+set nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match syn_data* [$bterm getName]] && [$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
+}
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {__s?e?df} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+    }
+  }
+}
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -match_cell_footprint
+foreach inst $held { $inst setDoNotTouch 0 }
+puts "lyssa: [llength $held] cells behind the syntax inputs held through the slew repair"
+
 # The diodes' nets are rerouted incrementally. Where that leaves an
 # overflow, the whole design is routed again, and the stage fails on any
 # overflow that remains. The overflow is the router's own total. Its

@@ -12,8 +12,3 @@ source $::env(LYSSA_ROOT)/flow/place.tcl
 # detailed routing closed clean in six iterations, so met1 to met3 keep 5%
 # in reserve.
 set_global_routing_layer_adjustment met1-met3 0.05
-
-# Repair after global routing keeps 20% of each slew limit in hand. With
-# none, twelve SRAM data inputs came out at up to 1.10 ns once extracted,
-# over the 1.0 ns limit, where the estimate had them under it.
-set ::env(SLEW_MARGIN) 20
