@@ -13,6 +13,18 @@ synth = "build/flow/synth/lyssa_cabac.v"
 def   = "build/flow/lyssa_cabac_final.def"
 gds   = "build/flow/lyssa_cabac.gds"
 
+# ---------------------------------------------------------------- benches
+# output FIFO held at its limit against a gapped syntax source
+[[extra_bench]]
+top       = "lyssa_cabac_extra_tb"
+files     = ["tests/extra/lyssa_cabac_extra_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = [
+  "+case=slices +seed=1 +gap=3 +trickle=8",
+  "+case=slices +seed=2 +gap=0 +trickle=4",
+  "+case=field +seed=3 +gap=7 +stall=60 +trickle=16",
+]
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
