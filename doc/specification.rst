@@ -1663,6 +1663,27 @@ No point of the sweep with both resets gave SLVERR. Where the core enters
 reset first, the register half answers SLVERR only after ``axil_rst_n`` has
 fallen, and the master, which that pin resets, no longer takes the response.
 
+A second testbench, ``lyssa_cabac_extra_tb``, drives the same ports with a
+simpler source, sink and master, and compares the stream words, the five
+counters and STATUS with the case's files. Its source sends tokens in bursts of
+up to 64 words, each word after a gap drawn once for the burst, from 0 up to
+``+gap`` cycles. Its sink changes behaviour after spells of 256 to 4,351
+cycles. A spell is open, stalled at random against ``+stall`` percent, or held
+low until no syntax word has been taken for 1,500 cycles. A held spell is
+followed by a trickle in which tready is high in one cycle of ``+trickle`` on
+average. The trickle keeps the output FIFO at its limit of four packet ends, so
+the packer's byte stage stops and restarts while the coder pushes into an
+empty skid head. The runs are listed in the following table.
+
+================================================= ========= ===============================
+Plusargs                                          Case      Source and sink
+================================================= ========= ===============================
++case=slices +seed=1 +gap=3 +trickle=8            slices    gaps up to 3, trickle 1 in 8
++case=slices +seed=2 +gap=0 +trickle=4            slices    no gaps, trickle 1 in 4
++case=field +seed=3 +gap=7 +stall=60 +trickle=16  field     gaps up to 7, 60% stalls,
+                                                            trickle 1 in 16
+================================================= ========= ===============================
+
 11.6 Register run
 -----------------
 
@@ -1754,7 +1775,12 @@ an initialization are not, since software must not make them. The
 combinational check covers ``syn_ready`` only, and the scan ports are held at 0.
 
 The mutation check of the sign-off command catches 28 of 30 mutants over all
-modules and 19 of 20 in control logic with these runs. Three earlier
+modules and 18 of 20 in control logic with these runs and those of the second
+testbench (section 11.5). The second testbench alone catches the skid head of
+the packer loading only through its gate enable (``u_packer.head_load``
+without its empty-head term). That mutant misloads only when the coder pushes
+into an empty head in a cycle in which the byte stage refuses, which the
+trickle after a full output FIFO brings about. Three earlier
 survivors are now caught by stream words: the stream and random runs fill the
 output FIFO at the end of each long packet (section 11.5), which holds the next
 slice's first ALIGN in the coder while its first bins arrive
@@ -1762,27 +1788,28 @@ slice's first ALIGN in the coder while its first bins arrive
 overwrite the oldest unread word (``u_out_fifo`` port 0 enabled while idle),
 and the last slice of case field puts a level at scan position 57 into short
 8x8 blocks, whose maps reach the last slot of the input stage's queue
-(``u_input`` map bit 57 of that slot). The survivors are listed in the
-following table.
+(``u_input`` map bit 57 of that slot). The survivors of the present draw are
+listed in the following table.
 
 ========================================= ===============================================
 Survivor                                  Reason
 ========================================= ===============================================
-u_coder.spare_valid never reset           not caught: the runs start from all ones,
-                                          where the stale word decodes as an unused kind
-                                          and is dropped, and a core reset after a full
-                                          stall leaves a partial first bundle of under 8
-                                          bits, which the next START drops (17 points of
-                                          the stall tried). The random-start runs of
-                                          section 11.5 (seeds 1 to 8) miss it too. In a
-                                          wider trial of seeds 1 to 64, outside the set,
-                                          the flag was still 1 after the reset in 16
-                                          start states, and only the stale word of seed
-                                          54 changed the stream. The set is kept as
-                                          drawn, so the mutant is listed as a miss
-u_front.op_w bit 8 stuck at 0 for I_PCM   no effect at the ports: op_w is read only by
-                                          mvd jobs, and an mvd op loads op_w in the cycle
-                                          in which it loads its op code
+u_front.op_w, op_sign and op_comp         no effect at the ports: the three registers are
+loaded for every prediction element       read only by mvd jobs, and an mvd element
+                                          (element code above 4) loads them in the
+                                          cycle in which it loads its op code, so the
+                                          extra loads by the other elements are always
+                                          overwritten before they are read
+u_front.cur_mvd clear value 2 in place    not caught: the cleared value is read only as
+of 0                                      the left or upper neighbour of an mvd of the
+                                          same list and component, in a 4x4 block in
+                                          which that list was not coded. The five cases
+                                          never pair such blocks for the drawn field, and
+                                          a case that does would need new content from
+                                          the reference model
+u_format.job_aux for ref_idx, mb_qp_delta not caught: the cases give the same stream with
+and mvd jobs taken from the group jobs    and without it. The op code and the values
+                                          that hide it were not traced
 u_front.line_rd_en never reset            no effect at the ports: the prefetch drives it
                                           from the first cycle after reset, and the one
                                           stale read tag can only end the first prefetch
