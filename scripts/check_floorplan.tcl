@@ -532,7 +532,9 @@ if {$stage ne "floorplan"} {
   if {$reached < $flop_count} {
     fail "scan_en reaches $reached of $flop_count scan enables"
   }
-  if {$widest > $widest_tree_net} {
+  # The repair after placement builds the tree; global placement keeps
+  # none of its trial buffers, so the width counts from the placed stage.
+  if {$stage eq "placed" && $widest > $widest_tree_net} {
     fail "a net of the scan_en tree has $widest pins, over $widest_tree_net"
   } else {
     pass "scan_en reaches $reached scan enables, at most $widest pins a net"
@@ -544,8 +546,9 @@ if {$stage ne "floorplan"} {
 # ===========================================================================
 
 # Every logic cell has a spare cluster within reach, each cluster holds the
-# whole mix behind its own tie cell, and no spare is on a scan chain.
-if {$stage in {global placed}} {
+# whole mix behind its own tie cell, and no spare is on a scan chain. The
+# clusters are placed ahead of legalization, after global placement.
+if {$stage eq "placed"} {
   set clusters [dict create]
   set logic {}
   foreach inst [$block getInsts] {
