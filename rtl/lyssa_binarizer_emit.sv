@@ -89,6 +89,20 @@ module lyssa_binarizer_emit (
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_queue
+    // entry registers
+    logic [63:0] entry_data;
+    logic [1:0]  entry_kind;
+    logic [6:0]  entry_count;
+    logic [47:0] entry_ctx_low;
+    logic [31:0] entry_ctx_high;
+    logic [24:0] entry_aux;
+
+    assign q_data[i]  = entry_data;
+    assign q_kind[i]  = entry_kind;
+    assign q_count[i] = entry_count;
+    assign q_ctx[i]   = {entry_ctx_high, entry_ctx_low};
+    assign q_aux[i]   = entry_aux;
+
     logic load;
     logic data_clk;
     logic low_clk;
@@ -119,18 +133,18 @@ module lyssa_binarizer_emit (
     );
 
     always_ff @(posedge data_clk) begin
-      q_data[i] <= job_data;
+      entry_data <= job_data;
     end
 
     always_ff @(posedge low_clk) begin
-      q_kind[i]       <= job_kind;
-      q_count[i]      <= job_count;
-      q_ctx[i][47:0]  <= job_ctx[47:0];
+      entry_kind      <= job_kind;
+      entry_count     <= job_count;
+      entry_ctx_low   <= job_ctx[47:0];
     end
 
     always_ff @(posedge high_clk) begin
-      q_ctx[i][79:48] <= job_ctx[79:48];
-      q_aux[i]        <= job_aux;
+      entry_ctx_high  <= job_ctx[79:48];
+      entry_aux       <= job_aux;
     end
   end
 

@@ -730,6 +730,12 @@ module lyssa_binarizer_front (
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_pf_rec
+    // record halves
+    logic [63:0]        rec_low;
+    logic [R_BITS-65:0] rec_high;
+
+    assign pf_rec[i] = {rec_high, rec_low};
+
     logic low_load;
     logic high_load;
     logic low_clk;
@@ -754,11 +760,11 @@ module lyssa_binarizer_front (
     );
 
     always_ff @(posedge low_clk) begin
-      pf_rec[i][63:0] <= line_rd_q;
+      rec_low <= line_rd_q;
     end
 
     always_ff @(posedge high_clk) begin
-      pf_rec[i][R_BITS-1:64] <= line_rd_q[R_BITS-65:0];
+      rec_high <= line_rd_q[R_BITS-65:0];
     end
   end
 
@@ -1133,20 +1139,29 @@ module lyssa_binarizer_front (
     .gated_clk   (top_high_clk)
   );
 
+  // left record halves
+  logic [63:0]        left0_low;
+  logic [R_BITS-65:0] left0_high;
+  logic [63:0]        left1_low;
+  logic [R_BITS-65:0] left1_high;
+
+  assign left_rec[0] = {left0_high, left0_low};
+  assign left_rec[1] = {left1_high, left1_low};
+
   always_ff @(posedge left0_low_clk) begin
-    left_rec[0][63:0] <= sl_mbaff ? top_right[63:0] : rec_right[63:0];
+    left0_low <= sl_mbaff ? top_right[63:0] : rec_right[63:0];
   end
 
   always_ff @(posedge left0_high_clk) begin
-    left_rec[0][R_BITS-1:64] <= sl_mbaff ? top_right[R_BITS-1:64] : rec_right[R_BITS-1:64];
+    left0_high <= sl_mbaff ? top_right[R_BITS-1:64] : rec_right[R_BITS-1:64];
   end
 
   always_ff @(posedge left1_low_clk) begin
-    left_rec[1][63:0] <= rec_right[63:0];
+    left1_low <= rec_right[63:0];
   end
 
   always_ff @(posedge left1_high_clk) begin
-    left_rec[1][R_BITS-1:64] <= rec_right[R_BITS-1:64];
+    left1_high <= rec_right[R_BITS-1:64];
   end
 
   always_ff @(posedge top_low_clk) begin

@@ -146,6 +146,11 @@ module lyssa_binarizer_levels (
   end
 
   for (genvar i = 0; i < WORDS; i++) begin : g_word
+    // entry registers
+    logic [31:0] entry_word;
+
+    assign word_q[i] = entry_word;
+
     logic load;
     logic word_clk;
 
@@ -160,7 +165,7 @@ module lyssa_binarizer_levels (
     );
 
     always_ff @(posedge word_clk) begin
-      word_q[i] <= coef_rd_data;
+      entry_word <= coef_rd_data;
     end
   end
 

@@ -109,6 +109,15 @@ module lyssa_binarizer_pack #(
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_ctrl
+    // entry registers
+    logic [63:0] entry_data;
+    logic [6:0]  entry_count;
+    logic [11:0] entry_aux;
+
+    assign c_data[i]  = entry_data;
+    assign c_count[i] = entry_count;
+    assign c_aux[i]   = entry_aux;
+
     logic load;
     logic data_clk;
     logic tag_clk;
@@ -131,12 +140,12 @@ module lyssa_binarizer_pack #(
     );
 
     always_ff @(posedge data_clk) begin
-      c_data[i] <= ctrl_data;
+      entry_data <= ctrl_data;
     end
 
     always_ff @(posedge tag_clk) begin
-      c_count[i] <= ctrl_count;
-      c_aux[i]   <= ctrl_aux;
+      entry_count <= ctrl_count;
+      entry_aux   <= ctrl_aux;
     end
   end
 

@@ -391,6 +391,19 @@ module lyssa_input (
   end
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    // entry registers
+    logic [63:0] entry_word;
+    logic [63:0] entry_map;
+    logic        entry_pcm;
+    logic [7:0]  entry_base;
+    logic        entry_wait;
+
+    assign queue_word[i] = entry_word;
+    assign queue_map[i]  = entry_map;
+    assign queue_pcm[i]  = entry_pcm;
+    assign queue_base[i] = entry_base;
+    assign queue_wait[i] = entry_wait;
+
     logic entry_push;
     logic entry_load;
     logic word_clk;
@@ -429,37 +442,37 @@ module lyssa_input (
 
     if (i < QUEUE_DEPTH - 1) begin : g_shift_data
       always_ff @(posedge word_clk) begin
-        queue_word[i] <= entry_push ? header : queue_word[i + 1];
+        entry_word <= entry_push ? header : queue_word[i + 1];
       end
 
       always_ff @(posedge map_clk) begin
-        queue_map[i] <= entry_push ? scan_map : queue_map[i + 1];
+        entry_map <= entry_push ? scan_map : queue_map[i + 1];
       end
 
       always_ff @(posedge tag_clk) begin
         if (entry_push) begin
-          queue_pcm[i]  <= state == STATE_PCM;
-          queue_base[i] <= write_base;
-          queue_wait[i] <= block_start & (block_count != 7'd0);
+          entry_pcm  <= state == STATE_PCM;
+          entry_base <= write_base;
+          entry_wait <= block_start & (block_count != 7'd0);
         end else begin
-          queue_pcm[i]  <= queue_pcm[i + 1];
-          queue_base[i] <= queue_base[i + 1];
-          queue_wait[i] <= queue_wait[i + 1];
+          entry_pcm  <= queue_pcm[i + 1];
+          entry_base <= queue_base[i + 1];
+          entry_wait <= queue_wait[i + 1];
         end
       end
     end else begin : g_last_data
       always_ff @(posedge word_clk) begin
-        queue_word[i] <= header;
+        entry_word <= header;
       end
 
       always_ff @(posedge map_clk) begin
-        queue_map[i] <= scan_map;
+        entry_map <= scan_map;
       end
 
       always_ff @(posedge tag_clk) begin
-        queue_pcm[i]  <= state == STATE_PCM;
-        queue_base[i] <= write_base;
-        queue_wait[i] <= block_start & (block_count != 7'd0);
+        entry_pcm  <= state == STATE_PCM;
+        entry_base <= write_base;
+        entry_wait <= block_start & (block_count != 7'd0);
       end
     end
   end

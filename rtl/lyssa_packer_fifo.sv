@@ -150,15 +150,24 @@ module lyssa_packer_fifo (
   end
 
   // entry 0 drives the port and keeps the clock
+  logic [31:0] entry_first;
+
+  assign entry_data[0] = entry_first;
+
   always_ff @(posedge clk) begin
     if (read_data && fill_at == 3'd0) begin
-      entry_data[0] <= capture;
+      entry_first <= capture;
     end else if (pop) begin
-      entry_data[0] <= entry_data[1];
+      entry_first <= entry_data[1];
     end
   end
 
   for (genvar i = 1; i < QUEUE; i++) begin : g_entry
+    // entry registers
+    logic [31:0] entry_word;
+
+    assign entry_data[i] = entry_word;
+
     logic fill;
     logic load;
     logic entry_clk;
@@ -181,11 +190,11 @@ module lyssa_packer_fifo (
 
     if (i < QUEUE - 1) begin : g_shift_data
       always_ff @(posedge entry_clk) begin
-        entry_data[i] <= fill ? capture : entry_data[i+1];
+        entry_word <= fill ? capture : entry_data[i+1];
       end
     end else begin : g_last_data
       always_ff @(posedge entry_clk) begin
-        entry_data[i] <= capture;
+        entry_word <= capture;
       end
     end
   end
