@@ -16,8 +16,11 @@ budgets, clock and power plans and its own hazards, and only faults that could
 be shown were kept. The following table gives each finding, its severity, the
 fix or the reason for none, and the test or run that covers it. Rows R1 to R14
 come from the review of the plan, R15 and R16 from a second reading of the
-plan, S1 to S4 from writing the specification, and C1 to C9 from reading the
-signed-off layout's records against the requirements before release.
+plan, S1 to S4 from writing the specification, C1 to C10 from reading the
+signed-off layout's records against the requirements before release 1.0, and
+D1 to D12 from reading release 1.0's power, cell and layout reports and from
+the plan of release 1.1, whose cases D8 to D12 were worked through the plan
+before its layout was built.
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +259,92 @@ signed-off layout's records against the requirements before release.
      - moderate
      - The notes give each of them.
      - integration notes, run 010
+   * - D1
+     - 5,013 enable flops take a clock edge every cycle at about 3.9 uW each;
+       logic power is 48.0 mW, against a target of 38.4 mW.
+     - serious
+     - 100 bank clock gates in the RTL, enable flops 5,013 to 1,192
+       (specification 8.2).
+     - sign-off power, run 014 (34.88 mW in the sign-off run of run 013); equivalence of the
+       synthesized and routed netlists
+   * - D2
+     - About 9,900 cells are added after synthesis and no record says by
+       which step or for which nets.
+     - moderate
+     - ``make cell-accounting`` gives every added cell's step and the nets
+       that its repeaters serve (specification 10.3).
+     - run 014
+   * - D3
+     - Global placement keeps 6,427 buffers of its trial repairs, and setup
+       repair adds about 3,000 buffers after every end is met.
+     - moderate
+     - Placement keeps none, setup repair after the tree sizes cells alone
+       (specification 6.6, 7.4).
+     - runs 013 and 014; placed cells stay over 49,500 (open)
+   * - D4
+     - The free core holds fill only, so the supplies have no decoupling
+       capacitance beyond the cells' own.
+     - moderate
+     - Decap in the free rows before detailed routing, whole near the
+       trunk, clock gates and SRAM supply pins (specification 8.1).
+     - ``make decap-report`` (8.59 nF), sign-off DRC and LVS, run 014
+   * - D5
+     - No spare cells: any logic fix after release needs new base layers.
+     - serious
+     - Spare clusters within 250 um of every logic cell, kept by every
+       repair, off the scan chains (specification 6.7).
+     - floorplan check, run 014
+   * - D6
+     - A metal-only ECO had never been tried on this flow.
+     - moderate
+     - ``make eco`` on a copy of the routed database, with its own bench,
+       proof, negative proof and sign-off (specification 13).
+     - run 014
+   * - D7
+     - Twelve SRAM data inputs reach 1.11 ns once extracted, over the
+       1.0 ns limit, where the flow's estimate had them under it.
+     - serious
+     - Slew repaired again on the global routes with 20% in hand after the
+       antenna diodes (specification 6.6).
+     - sign-off electrical, run 014
+   * - D8
+     - A bank gated far from the window joins the window's gated tap: the
+       window's 3,680 flops arrive about 1 ns late, and skew or insertion
+       fails.
+     - serious
+     - Bank gates form gated taps of their own per cluster, from gated roots
+       under the pin, two stages shorter than the cluster taps, and each gate
+       is balanced to its tap (specification 7.2, 7.3).
+     - ``make clock-report`` and ``make check-trunk``, run 014
+   * - D9
+     - A bank gated at the input word registers moves their arrival off the
+       mean, and ``syn_data`` hold at the fast corner, +0.067 ns, goes
+       negative.
+     - serious
+     - ``in_word0`` and ``in_word1`` stay ungated, and the cells behind the
+       syntax inputs keep their hold-repaired sizes through the late slew
+       repair (specification 6.6, 8.2).
+     - sign-off slack and port skew, run 014
+   * - D10
+     - Hold margin taken as area to recover: hold fails at the fast corner.
+     - serious
+     - The hold margin of 0.15 ns stays; area comes from placement and setup
+       repair instead (specification 10.3).
+     - sign-off slack, run 014
+   * - D11
+     - An ECO change that reaches no output or macro pin passes the proof
+       with a wrong wire; a change seen at the ports fails the locked bench.
+     - serious
+     - The ECO's flag reaches ``s_axil_rdata[31]``, which the locked bench
+       does not compare, and the ECO has its own bench; a swapped spare input
+       fails the proof.
+     - ``make eco``, run 014
+   * - D12
+     - A thirteenth run in the locked bench fails the design check, and a
+       dropped run weakens it.
+     - moderate
+     - The locked bench keeps its twelve runs; new runs go into a second
+       bench of its own top, an extra bench of the sign-off configuration
+       (specification 11.5).
+     - sign-off design and bench, run 014
+

@@ -275,3 +275,27 @@ command's +0.722 ns for func setup at ss, because the two extract the wires
 with different rules; it is above it for hold at ff (+0.082 against
 +0.067 ns). The check fails on a LEF with one pin moved by 0.46 um and on a
 slow model with one setup arc removed (run 010).
+
+10 Spare cells, decap and ECO
+=============================
+
+The base layers of release 1.1 carry clusters of spare cells over the logic,
+every logic cell within 250 um of one, for fixes in metal and via layers
+alone. Each cluster holds two nand2, two nor2, two inv, a mux2, an a21oi, an
+o21ai, an xor2, a dfrtp, a clkbuf_4 and two diode_2 cells, with their inputs
+tied low by the cluster's own tie cell and their outputs open
+(specification, section 6.7). The hand-off netlist holds them as instances
+named ``spare_NN_*``; they are on no scan chain, and a chip-level equivalence
+check lets them off by name. A metal-only change is made as ``make eco``
+shows on a copy of the routed database, and is signed off as a variant of the
+block with the same limits (the ECO notes, "Lyssa-CABAC ECO: CONFIG Error
+Flag").
+
+The free rows hold decap cells between VPWR and VGND, 8.59 nF in all at the
+typical corner (specification, section 8.1). They add no signal pin and no
+timing arc, and the hand-off views are unchanged by them apart from the GDS.
+
+The register banks of the core run on clock gates whose test enable is
+``scan_en``, so the chip's scan mode must hold ``scan_en`` at 1 while it
+shifts, as before. The block's clock insertion delay and skew are given in
+the specification, section 7.5.

@@ -90,7 +90,8 @@ anywhere in the block, or on a changed cell count.
 
 ``make eco`` runs the steps of the following table in order, from the folder
 that ``ECO_BASE`` names (``6_final.odb``, ``lyssa_cabac_final.def`` and
-``NAMES.txt`` of release 1.1; ``build/base`` by default). The first step that
+``NAMES.txt`` of release 1.1). By default that is ``build/flow/base``, which
+make writes from the routed layout of the same checkout. The first step that
 fails stops it. It is not part of CI. ``THREADS=4`` keeps every tool at four
 threads.
 

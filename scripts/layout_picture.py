@@ -70,7 +70,7 @@ def main():
 
     # standard cells by unit
     for name, master, x, y, _ in cells:
-        if 'sram' in master or 'tap' in master or 'fill' in master:
+        if 'sram' in master or 'tap' in master or 'fill' in master or 'decap' in master:
             continue
         unit = name.split('.')[0]
         color = UNIT_COLORS.get(unit, OTHER_COLOR)
