@@ -24,8 +24,12 @@ FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE)
 # The tree builder spends skew on timing unless its own -max_skew bounds
 # it, and aims its leaves at the SDC's clock slew (0.5 ns) unless -max_slew
 # asks for less: 0.2 ns at the slow corner keeps the typical one near the
-# 150 ps that sign-off allows. The clock tree hook passes these on.
-LATE_FLOW_TOOLS = LYSSA_TREE_OPTIONS="-max_skew 0.3 -max_slew 0.2"
+# 150 ps that sign-off allows. -apply_ndr none keeps the tree builder's own
+# double-spaced rule off its root nets: with the bank gated roots those nets
+# left met3 two edges over capacity in global routing, and the trunk keeps the
+# double-width rule that the clock trunk hook gives it. The clock tree hook
+# passes these on.
+LATE_FLOW_TOOLS = LYSSA_TREE_OPTIONS="-max_skew 0.3 -max_slew 0.2 -apply_ndr none"
 
 # $(call layout_to_def,ODB,DEF): the tool's database can only be read back by
 # OpenROAD as DEF
