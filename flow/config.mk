@@ -85,21 +85,27 @@ export GPL_KEEP_OVERFLOW      = 0
 # Spare cell clusters once the logic has its place and its repair buffers,
 # ahead of legalization: one in each 300 um square of the core that holds
 # logic and more until every logic cell has one within 220 um, with a mix
-# for likely fixes
+# for likely fixes, each row kept 40 um from the macros
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_HOOKS)/spares.tcl
 export LYSSA_SPARE_PITCH     = 300
 export LYSSA_SPARE_REACH     = 220
+export LYSSA_SPARE_MACRO_GAP = 40
 export LYSSA_SPARE_CELLS     = nand2_2 nand2_2 nor2_2 nor2_2 inv_2 inv_2 mux2_2 a21oi_2 o21ai_2 xor2_2 dfrtp_2 clkbuf_4 diode_2 diode_2
 
 export TNS_END_PERCENT = 100
 export OR_SEED         = 1
 
+# Setup repair after global routing by sizes and pin swaps: with every move
+# allowed it met every end by sizing and then added 512 buffers on paths
+# that already met
+export SETUP_MOVE_SEQUENCE = sizeup,swap
+
 # ===========================================================================
 # Clock tree
 # ===========================================================================
 
-# Own trunk from the clock pin to a tap in each of 2 x 2 clusters and one
-# for the window's clock gates; the tree builder works below the taps.
+# Own trunk from the clock pin to a tap in each of 3 x 2 clusters and gated
+# taps for the clock gates; the tree builder works below the taps.
 # SDC_FILE is gone by the tree's second hook, so the constraints are passed
 # under a name of their own. The reach is in um.
 export PRE_CTS_TCL          = $(FLOW_HOOKS)/cts_trunk.tcl
@@ -119,6 +125,10 @@ export LYSSA_BALANCE_BUFFER = sky130_fd_sc_hd__clkbuf_8
 export LYSSA_BALANCE_STEP   = 0.3
 export LYSSA_GATE_MARGIN    = 0.08
 export LYSSA_GATE_PAD_BUFFER = sky130_fd_sc_hd__clkbuf_2
+
+# A clock gate more than this many um from the centre of its flops, and
+# outside their spread, moves to that centre before the tree is built
+export LYSSA_GATE_SPLIT = 200
 
 # Repair after the tree runs in the second hook, on the budgets read again.
 export SKIP_CTS_REPAIR_TIMING = 1

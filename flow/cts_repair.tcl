@@ -245,22 +245,22 @@ proc spread {arrivals} {
   expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
 }
 
-# every choice of 0 up to one step past the latest mean, for each tap
+# For each target from half a step under the latest mean to one step past
+# it, in steps of 1 ps, every tap takes the count that brings it nearest the target; the
+# counts of the least spread, and the fewest buffers among equal spreads,
+# are kept. The optimal counts lie within half their spread of its middle,
+# so the counts nearest that middle spread no wider, and the search gives
+# the least spread within 1 ps. It replaced a search of every choice, which
+# on twelve taps spread over 1.6 ns would have taken millions of choices and
+# ran out of memory.
 proc best_steps {values step} {
   set latest [tcl::mathfunc::max {*}$values]
-  set choices {{}}
-  foreach value $values {
-    set limit [expr {int(ceil(($latest - $value) / $step)) + 1}]
-    set grown {}
-    foreach choice $choices {
-      for {set n 0} {$n <= $limit} {incr n} { lappend grown [concat $choice $n] }
-    }
-    set choices $grown
-  }
   set best ""
-  foreach choice $choices {
+  for {set i 0} {$i <= int(ceil($step * 1500))} {incr i} {
+    set target [expr {$latest - $step / 2 + $i / 1000.0}]
+    set choice [lmap value $values { expr {max(0, int(round(($target - $value) / $step)))} }]
     set arrivals [lmap value $values n $choice { expr {$value + $n * $step} }]
-    set key [list [format %.4f [spread $arrivals]] [tcl::mathop::+ {*}$choice]]
+    set key [list [format %.3f [spread $arrivals]] [tcl::mathop::+ {*}$choice]]
     if {$best eq "" || [lindex $key 0] < [lindex $best 0] ||
         ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
       set best [concat $key [list $choice]]

@@ -71,6 +71,40 @@ foreach inst [$block getInsts] {
 puts "cts_trunk: [llength $lyssa_sram_clocks] SRAM clock pins held off the tree"
 
 # ===========================================================================
+# Clock gates beside their flops
+# ===========================================================================
+
+# A clock gate can stand far from its flops, all in one place, by the logic
+# of its enable: the motion vector banks' gates stood 700 to 900 um from
+# theirs, so that the gate joined another cluster's tap and its flops came
+# out 0.2 ns before the rest of the clock. Such a gate, more than
+# LYSSA_GATE_SPLIT um from the centre of its flops and farther from it than
+# any of them, moves there. A gate whose flops spread widely stays: four
+# such gates moved to nearly one centre crowded their trees' roots into one
+# gcell, a met1 edge over capacity.
+set gate_split $::env(LYSSA_GATE_SPLIT)
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm GCLK] getNet] eq "NULL"} continue
+  set points [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    centre [$iterm getInst]
+  }]
+  if {[llength $points] == 0} continue
+  lassign [mean_point $points] x y
+  lassign [centre $inst] gx gy
+  set spread [tcl::mathfunc::max {*}[lmap point $points { expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)} }]]
+  set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+  if {$distance <= $gate_split || $distance <= $spread} continue
+  set box [$inst getBBox]
+  $inst setLocation [expr {[dbu $x] - [$box getDX] / 2}] [expr {[dbu $y] - [$box getDY] / 2}]
+  puts [format "cts_trunk: %s moved %.0f um to its %d flops" [$inst getName] [expr {abs($x - $gx) + abs($y - $gy)}] [llength $points]]
+  incr moved_gates
+}
+puts "cts_trunk: $moved_gates clock gates moved to their flops"
+
+# ===========================================================================
 # Clusters
 # ===========================================================================
 
@@ -233,11 +267,11 @@ foreach centre $centres group $members {
 # an odd number of stages from its tap and at least two fewer than the
 # cluster taps behind the spine. Hung on the first spine stage instead, six
 # branches slowed that stage, and every tap behind it, by about 0.3 ns.
-set window_gates {}
+set window_gates [dict create]
 set bank_gates [dict create]
 foreach gate $gates {
   if {[string match u_context.u_window.* [[[lindex $gate 0] getInst] getName]]} {
-    lappend window_gates $gate
+    dict lappend window_gates [nearest {*}[lrange $gate 1 2] $centres] $gate
   } else {
     dict lappend bank_gates [nearest {*}[lrange $gate 1 2] $centres] $gate
   }
@@ -254,8 +288,8 @@ dict for {k group} $bank_gates {
 }
 
 set gated_groups {}
-if {[llength $window_gates] > 0} {
-  lappend gated_groups gated $window_gates
+foreach k [lsort -integer [dict keys $window_gates]] {
+  lappend gated_groups gated_$k [dict get $window_gates $k]
 }
 foreach k [lsort -integer [dict keys $bank_gates]] {
   lappend gated_groups bank_$k [dict get $bank_gates $k]

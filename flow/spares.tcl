@@ -26,6 +26,54 @@ foreach inst [$block getInsts] {
   lappend points [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# A cluster's row beside a macro crowds the channel along the macro's edge:
+# one that stood in the channel under the corner of the coefficient buffer,
+# with its tie net's twenty pins, left a met1 edge a track over capacity in
+# global routing. Clusters stand only at logic cells where the whole row
+# keeps LYSSA_SPARE_MACRO_GAP um from every macro. The hook is sourced
+# inside a procedure, so the names that procedures share are global.
+set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+set ::row_length [expr {[um [[$db findMaster sky130_fd_sc_hd__conb_1] getWidth]] + 2 * $site_width}]
+foreach name $::env(LYSSA_SPARE_CELLS) {
+  set master [$db findMaster sky130_fd_sc_hd__$name]
+  if {$master ne "NULL"} { set ::row_length [expr {$::row_length + [um [$master getWidth]] + $site_width}] }
+}
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend ::macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+proc macro_gap {x y} {
+  set least Inf
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    set dx [expr {max(0.0, max($bx0 - ($x + $::row_length), $x - $bx1))}]
+    set dy [expr {max(0.0, max($by0 - ($y + 2.72), $y - $by1))}]
+    set least [expr {min($least, max($dx, $dy))}]
+  }
+  return $least
+}
+set gap $::env(LYSSA_SPARE_MACRO_GAP)
+set eligible {}
+foreach point $points {
+  if {[macro_gap {*}$point] >= $gap} { lappend eligible $point }
+}
+
+proc nearest_eligible {x y} {
+  upvar 1 eligible eligible
+  set best {}
+  set least Inf
+  foreach point $eligible {
+    set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+    if {$distance < $least} {
+      set least $distance
+      set best $point
+    }
+  }
+  return $best
+}
+
 # ===========================================================================
 # Cluster places
 # ===========================================================================
@@ -57,13 +105,14 @@ foreach key [lsort [dict keys $squares]] {
   set least Inf
   foreach point [dict get $squares $key] {
     lassign $point x y
+    if {[macro_gap $x $y] < $gap} continue
     set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
     if {$distance < $least} {
       set least $distance
       set best $point
     }
   }
-  lappend anchors $best
+  if {$best ne {}} { lappend anchors $best }
 }
 
 # Squares that are mostly macro leave some logic far from their cluster.
@@ -83,7 +132,13 @@ foreach point $points {
 while {1} {
   set farthest [tcl::mathfunc::max {*}$nearest]
   if {$farthest <= $reach} break
-  set anchor [lindex $points [lsearch -exact -real $nearest $farthest]]
+  set far_point [lindex $points [lsearch -exact -real $nearest $farthest]]
+  set anchor [nearest_eligible {*}$far_point]
+  if {$anchor in $anchors || hypot([lindex $anchor 0] - [lindex $far_point 0], [lindex $anchor 1] - [lindex $far_point 1]) > $reach} {
+    # logic in a channel with no place outside it within reach
+    set anchor $far_point
+    puts [format "spares: a cluster stands in a macro channel, at %.1f %.1f" {*}$anchor]
+  }
   lappend anchors $anchor
   lassign $anchor ax ay
   set nearest [lmap point $points least $nearest {

@@ -7,7 +7,7 @@
 #                [--off FILE]
 #
 # A clock's trunk is every net from its pin through repeaters up to the
-# inputs of its taps (clk_tap_N, clk_tap_gated and clk_tap_bank_N for clk, axil_tap for
+# inputs of its taps (clk_tap_N, clk_tap_gated_N and clk_tap_bank_N for clk, axil_tap for
 # axil_clk). Each of its wire segments is listed with its layer and width.
 # A segment is off the rule when it lies on met3 or met4 under twice the
 # layer's least width, or on another layer for longer than a pin access.
@@ -27,7 +27,7 @@ import sys
 TRUNK_LAYERS = ("met3", "met4")
 ACCESS_UM = 15.0
 TAPER_UM = 1.0
-TAP = re.compile(r"^(clk_tap_(\d+|gated|bank_\d+)|axil_tap)$")
+TAP = re.compile(r"^(clk_tap_(\d+|gated(_\d+)?|bank_\d+)|axil_tap)$")
 LEAST_LEVELS = 2
 REPEATER = re.compile(r"__\w*(buf|inv)\w*_\d+$")
 
