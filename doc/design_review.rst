@@ -265,8 +265,8 @@ before its layout was built.
      - serious
      - 100 bank clock gates in the RTL, enable flops 5,013 to 1,192
        (specification 8.2).
-     - sign-off power, run 014 (34.88 mW in the sign-off run of run 013); equivalence of the
-       synthesized and routed netlists
+     - sign-off power, run 014 (35.89 mW); equivalence of the synthesized
+       and routed netlists
    * - D2
      - About 9,900 cells are added after synthesis and no record says by
        which step or for which nets.
@@ -287,7 +287,7 @@ before its layout was built.
      - moderate
      - Decap in the free rows before detailed routing, whole near the
        trunk, clock gates and SRAM supply pins (specification 8.1).
-     - ``make decap-report`` (8.59 nF), sign-off DRC and LVS, run 014
+     - ``make decap-report`` (8.58 nF), sign-off DRC and LVS, run 014
    * - D5
      - No spare cells: any logic fix after release needs new base layers.
      - serious
@@ -304,8 +304,8 @@ before its layout was built.
      - Twelve SRAM data inputs reach 1.11 ns once extracted, over the
        1.0 ns limit, where the flow's estimate had them under it.
      - serious
-     - Slew repaired again on the global routes with 20% in hand after the
-       antenna diodes (specification 6.6).
+     - Slew repaired again on the global routes after the antenna diodes,
+       with 20% in hand on the nets into SRAM pins (specification 6.6).
      - sign-off electrical, run 014
    * - D8
      - A bank gated far from the window joins the window's gated tap: the
@@ -347,4 +347,22 @@ before its layout was built.
        bench of its own top, an extra bench of the sign-off configuration
        (specification 11.5).
      - sign-off design and bench, run 014
-
+   * - D13
+     - Clock gates stand where the logic of their enables pulls them, up to
+       900 um from their flops, and one gated tap serves all 460 window
+       gates: the routed clock had 0.877 ns of skew against 0.7 ns.
+     - serious
+     - A gate far outside its flops moves to their centre before the taps
+       are chosen, and the window's gates take one gated tap per cluster
+       (specification 7.2, 7.3).
+     - ``make clock-report`` and sign-off clocks, run 014
+   * - D14
+     - A few gcells at the window and at a macro corner stand within a track
+       of capacity, so about half of the layouts tried left one or two edges
+       over after the full reroute.
+     - moderate
+     - Spare rows keep off the macros' channels; an overflow left after the
+       full reroute has its gcells cleared by a placement blockage and the
+       design routed again, and the stage still fails on any overflow left
+       (specification 6.6, 6.7).
+     - global route of run 014, sign-off routing

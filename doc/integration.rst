@@ -291,7 +291,7 @@ shows on a copy of the routed database, and is signed off as a variant of the
 block with the same limits (the ECO notes, "Lyssa-CABAC ECO: CONFIG Error
 Flag").
 
-The free rows hold decap cells between VPWR and VGND, 8.59 nF in all at the
+The free rows hold decap cells between VPWR and VGND, 8.58 nF in all at the
 typical corner (specification, section 8.1). They add no signal pin and no
 timing arc, and the hand-off views are unchanged by them apart from the GDS.
 

@@ -938,8 +938,10 @@ Every flop is replaced by its scan twin (``df`` cells by ``sdf`` cells, ``edf``
 cells by ``sedf`` cells) right after the floorplan, with its scan enable on
 ``scan_en``. The eight chains are stitched after the first global placement.
 The core flops are sorted from west to east into seven stripes of equal count,
-and each stripe is taken in bands 20 um tall, west to east and back again. The
-register domain forms the eighth chain. Falling-edge flops would lead their
+and each stripe is taken in bands 20 um tall, west to east and back again,
+with the flops behind one clock gate taken one after another where the
+gate's first flop falls in that order (section 7.3). The register domain
+forms the eighth chain. Falling-edge flops would lead their
 chain, and the netlist has none. No chain ends on the first stage of a reset
 synchronizer, whose output would then reach a port. The chains as stitched are
 listed in the following table.
@@ -952,11 +954,13 @@ Chain   Clock     Flops   Ports
 7       axil_clk  183     scan_in[7] to scan_out[7]
 ======= ========= ======= ===========================================
 
-Placement repair builds the buffer tree of ``scan_en``, which reaches 10,735
-flops and the 460 clock gates of the context window, with at most 33 pins on a
-net. The chains have no lockup latches. Chains 0 to 6 mix flops behind the
-window's clock gates with free ones, so their shift hold rests on the clock
-tree and on hold repair, which the flow applies with ``scan_en`` free.
+Repair after placement builds the buffer tree of ``scan_en``, which reaches
+10,735 flops and the 560 clock gates, with at most 64 pins on a net. The
+chains have no lockup latches. Chains 0 to 6 mix flops behind clock gates
+with free ones, so their shift hold rests on the clock tree and on hold
+repair, which the flow applies with ``scan_en`` free. Every gated flop is on
+a chain, and its gate is transparent in shift through its test enable on
+``scan_en``.
 
 6.5 Checks
 ----------
@@ -986,6 +990,9 @@ Scan                         eight chains from scan_in to scan_out, each on its
                              clock, every scan flop in one chain, none ending on a
                              synchronizer's first stage, scan_en reaching every
                              scan enable through nets of 64 pins at most
+Spare cells                  after placement, every cluster with the whole mix
+                             and its tie cell, no spare on a scan net, every
+                             logic cell within 250 um of a cluster
 ============================ ==================================================
 
 6.6 Placement and global routing
@@ -993,21 +1000,92 @@ Scan                         eight chains from scan_in to scan_out, each on its
 
 The standard cells take 17% of the core's free area, since the macros hold
 most of the 45% utilization. Global placement is timing and routability
-driven and aims at a density of 0.40 inside the clusters. At 0.55 the
-window's logic packed so tightly that one gcell edge stayed a track over the
-routing reserve after the repairs, however the global router rerouted it, and
-at 0.45 one still did; at 0.40 none did (run 006). The price is about 11%
-more wire and 0.5 ns of setup slack.
+driven and aims at a density of 0.40 inside the clusters, with every cell
+padded by two sites. At 0.55 the window's logic packed so tightly that one
+gcell edge stayed a track over the routing reserve after the repairs,
+however the global router rerouted it, and at 0.45 one still did; at 0.40
+none did (run 006). Global placement keeps none of the buffers and sizes of
+its own timing repairs, which added 8,750 cells in release 1.0 (section
+10.3). The cells are then smaller, and without the padding a few gcell edges
+beside the window and in the binarizer's neighbor logic went a track over
+capacity; with one site of padding one still did (run 013).
 
 Global routing keeps 5% of the tracks of met1 to met3 in reserve, since the
 grid's stacked vias under each met4 strap already take met2 and met3 tracks at
 every row. After the repairs at global routing, which resize cells and add
 buffers with incremental reroutes of the nets that they touch, the whole
 repaired design is routed again from the start. Antenna diodes are then
-placed and their nets rerouted, and the stage fails if the congestion report
-of that last route holds any edge over capacity, so that detailed routing
-starts only from a global route with no overflow. On the placement of run
-004, without the full reroute, this check failed as it should.
+placed, slew is repaired again on the global routes with 20% of each limit
+in hand, and the changed nets are rerouted. Where that leaves an overflow the
+whole design is routed once more, and the stage fails on any overflow in the
+router's own total, so that detailed routing starts only from a global route
+with no overflow. On the placement of run 004, without the full reroute, this
+check failed as it should. The router's congestion report also lists gcell
+edges that only reach into the reserve while tracks remain; these are not
+overflow, and detailed routing closes with none left.
+
+The slew repair after the diodes was added because twelve data inputs of
+``u_binarizer.u_top_line0``, on nets of about 600 um from one clkbuf_2, came
+out at up to 1.11 ns once extracted, over the 1.0 ns limit, while the flow's
+estimate had them under it (run 013). The cells between the syntax inputs and
+their first flops keep their sizes through it, because resized there one
+``syn_data`` path then missed hold at the fast corner by 0.047 ns. Only the
+nets into SRAM pins take the 20% margin; every other net is repaired to its
+limit. With the margin on every net the repair added about 800 buffers that
+no limit called for (section 10.4).
+
+A few gcells beside the window and at the corners of the coefficient buffer
+stand within a track of their capacity, so that the small moves of each
+repair left one or two gcell edges a track over in about half of the
+layouts tried for release 1.1. Where the full reroute leaves an overflow,
+the flow puts a placement blockage over each overflowed gcell and 7 um
+around it, legalizes the cells out of it, removes the blockage and routes
+the whole design again, for at most three rounds; the stage still fails on
+any overflow left. The release layout needed one round, for one met3 edge (run 014).
+
+6.7 Spare cells
+---------------
+
+Clusters of spare cells are placed once the logic and its repair buffers
+have their places, ahead of legalization, so that a later logic fix needs new
+metal and via layers only. The core is cut into squares of 300 um, and each
+square that holds logic gets one cluster, at the logic cell nearest the
+square's centre, which keeps clusters off the macros. The logic cell farthest
+from any cluster then gets a cluster of its own, until every logic cell lies
+within 220 um of one, 30 um under the target of 250 um for legalization. A
+cluster that would land within 60 um of a clock pin moves 60 um south, since
+the clock roots stand in the top rows there. A cluster stands only where its
+whole row keeps 40 um from every macro, at the nearest such logic cell,
+unless none lies within reach of the cell that asks for it: a cluster in
+the channel under the corner of the coefficient buffer, with its tie net's
+twenty pins, had crowded a gcell there over capacity. 16 clusters
+of the release layout stand in a channel for reach (run 014). Each cluster holds the cells of
+the following table in one row, beside its own tie cell.
+
+================ ====== ======================================================
+Cell             Count  Use
+================ ====== ======================================================
+nand2_2          2      general logic
+nor2_2           2      general logic
+inv_2            2      inversion, small delays
+mux2_2           1      selects, register enables
+a21oi_2          1      and-or terms
+o21ai_2          1      or-and terms
+xor2_2           1      parity and compare
+dfrtp_2          1      a flop with asynchronous reset
+clkbuf_4         1      a clock or high-fanout branch
+diode_2          2      antenna repair of rerouted nets
+conb_1           1      tie low of every spare input
+================ ====== ======================================================
+
+Every spare input is held low by the cluster's tie cell and every output is
+open. The spares and their tie nets are marked dont_touch, so that no repair
+removes or resizes them; the flop is left free of the mark, which the tree
+builder cannot take on a flop, and no repair touches a flop without load. The
+spares are created after the scan chains are stitched and are on none. The
+proof of the routed netlist lets them off by name, and the sign-off command
+needs no entry for them. The figures of the release layout are given in
+section 10.2, and the metal-only change rehearsed on them in section 13.
 
 7 Clock tree
 ============
@@ -1021,8 +1099,9 @@ following table.
 =========== ========== ==========================================================
 Clock       Sinks      Kinds
 =========== ========== ==========================================================
-clk         11,028     10,552 flops (3,680 of them behind the 460 window clock
-                       gates), 16 SRAM clock pins
+clk         10,568     10,552 flops, 16 SRAM clock pins; 3,680 flops behind
+                       the 460 window clock gates and 4,433 behind the 100
+                       bank clock gates of section 8.2
 axil_clk    183        flops of the register block
 =========== ========== ==========================================================
 
@@ -1036,7 +1115,7 @@ input net, so the SRAMs are clocked at the depth of the flops.
 ---------
 
 The ``clk`` trunk is placed by the flow's clock tree hook and runs from the
-clock pin at the northeast corner to five taps. Its stages are clkinv_16
+clock pin at the northeast corner to fourteen taps. Its stages are clkinv_16
 inverters, which cost about half the delay of a clkbuf_16 at the slow corner,
 and every tap lies an even number of stages from the pin. The stages are
 listed in the following table.
@@ -1047,26 +1126,46 @@ Stage           Place                                                   Count
 root            top row, under the clock pin                            1
 spine           at most 1,000 um apart, from 50 um below the core edge, 3
                 x first, to the hub at the mean place of the sinks
-                (1,176, 952 um)
-first level     30% of the way from the branch point to the tap         5
-tap             at the sink nearest the centre of its cluster           5
+first level     30% of the way from the hub to the tap                  6
+tap             at the sink nearest the centre of its cluster           6
+gated root      top row, beside the root                                3
+gated stages    an odd count, at most 1,000 um apart, from 75 um below  8 branches
+                the core edge to each gated tap
 =============== ======================================================= ==========
 
-The direct sinks of ``clk`` are split into 2 x 2 clusters by k-means from a
-grid of starting centres, and the 460 clock gates form a fifth cluster. The
-four register clusters branch off the hub. The gated cluster branches off the
-first spine stage, two stages earlier, which makes up for the delay of the
-gates themselves. The clusters are listed in the following table.
+The flops that hang on ``clk`` directly are split into 3 x 2 clusters by
+k-means from a grid of starting centres, each with a tap that branches off
+the hub. A clock gate and the tree behind it cost about two trunk stages, so
+the gated taps have branches of their own, each from one of two gated roots
+under the pin with at most three branches a root, three roots in all, and two or more stages
+fewer than the cluster taps. The window's 460 gates and the 100 bank gates
+each join the cluster nearest to them, and form a gated cluster of the
+window and one of the banks for each, which keeps a bank gated far from the
+window off the window's taps. With all 460 window gates on one tap, the
+builder's tree under it spanned the whole window and spread the gates'
+clock over 0.55 ns. Hung on the first spine stage, as the window's tap was in
+release 1.0, six gated branches slowed that stage and every tap behind it by
+about 0.3 ns (run 013). The taps of the release layout (run 014) are listed
+in the following table.
 
-=========== ========================= ========= ===================================
-Tap         Place (um)                Sinks     Branch point
-=========== ========================= ========= ===================================
-0           739.5, 749.4              1,804     hub
-1           1,851.3, 515.4            1,175     hub
-2           619.4, 1,241.7            1,756     hub
-3           1,513.2, 1,015.9          2,137     hub
-gated       1,745.5, 1,423.9          460 gates first spine stage
-=========== ========================= ========= ===================================
+=========== ========================= ========== ============================
+Tap         Place (um)                Sinks      Branch point
+=========== ========================= ========== ============================
+0           565.1, 899.0              316        hub
+1           1,764.3, 368.6            448        hub
+2           2,162.7, 863.6            343        hub
+3           417.4, 1,307.0            364        hub
+4           1,382.5, 1,021.4          903        hub
+5           2,225.7, 1,508.2          69         hub
+gated_2     1,990.0, 1,108.1          63 gates   gated root 0
+gated_4     1,538.9, 1,407.6          141 gates  gated root 0
+gated_5     1,905.1, 1,559.9          256 gates  gated root 0
+bank_0      681.0, 828.2              46 gates   gated root 1
+bank_1      1,808.5, 556.2            14 gates   gated root 1
+bank_2      1,964.0, 629.7            6 gates    gated root 1
+bank_3      542.6, 1,217.2            14 gates   gated root 2
+bank_4      1,363.2, 874.5            20 gates   gated root 2
+=========== ========================= ========== ============================
 
 ``axil_clk`` enters 4.6 um west of ``clk`` and has a trunk of its own, which
 runs to the register block's 183 flops in the north of the east half. Its
@@ -1077,10 +1176,9 @@ Stage           Place                                                   Count
 =============== ======================================================= ==========
 root            top row, under the pin, beside the clk root             1
 stages          from a lane 100 um below the core edge, x first, at     2
-                equal steps to the tap (2,653.3 and 2,411.3 um east)
-tap             at the flop nearest the flops' centre (2,202.0, 1,812.9 1
-                um)
-balance         clkbuf_8 ahead of the tap, by the stage that feeds it   7
+                equal steps to the tap
+tap             at the flop nearest the flops' centre                   1
+balance         clkbuf_8 ahead of the tap, by the stage that feeds it   8
 =============== ======================================================= ==========
 
 The trunk of ``axil_clk`` is its pin net, the nets of the root and of the two
@@ -1089,7 +1187,9 @@ inverter after the pin, so the nets of the first two buffer levels are trunk
 nets, as the rule asks; the tree builder works below the tap. The pin net
 drops straight to the root on met2, because a root placed 20 um lower led the
 router to climb to met4 through a 0.69 um piece of met3 at the pin's own
-width.
+width. For the same reason no spare cell cluster may stand in the top rows
+under the clock pins (section 6.7): one that did pushed both roots two rows
+down, and the pin nets ran 18.6 um on met2.
 
 The trunk nets of both clocks carry a non-default rule of twice the least
 width and twice the least spacing on met3 and met4 (0.60 um and 0.60 um), the
@@ -1099,48 +1199,95 @@ nodes as NAME:N, which readers take for a pin of the instance NAME.
 
 After detailed routing, a repair step in the flow checks the trunk and routes
 any net that is off its rule again, together with every net that has wire
-within 20 um of the faulty segment, for at most five rounds. The router can
-leave a trunk net off its rule where the wide wire meets the grid's via
-columns under a met4 strap in crowded logic: in the layout of section 7.5 it
-reached the input of the first-level stage of cluster 1 by 17.3 um of met1,
-starting 2 um short of the strap at x = 1,363.9 um, and jogged the gated
-cluster's net through met2 with 0.08 um of met3 at the default width beside
-the strap at x = 1,815.2 um. Routing only the trunk net again gave the same
-or a longer detour. Two rounds cleared both.
+within 20 um of the faulty segment in the first round, 40 um in the second
+and so on, for at most five rounds. The router can leave a trunk net off its
+rule where the wide wire meets the grid's via columns under a met4 strap in
+crowded logic: in release 1.0 it reached the input of a first-level stage by
+17.3 um of met1, and in run 013 a gated branch ran 34 um on met2 past a
+strap, which three rounds at 20 um each did not clear and the wider reach
+cleared in its third round. Routing only the trunk net again gave the same
+or a longer detour.
 
 7.3 Tree below the taps
 -----------------------
 
-The tree builder works on the five tap nets, on the 460 gate outputs and on
-the tap net of ``axil_clk``, with a bound on skew and a slew aim of 0.2 ns at the slow
-corner, which keeps the typical corner under the 150 ps of sign-off. A gate
-left to drive its eight flops alone gave them up to 350 ps of slew at the
-typical corner (run 004). After the tree, the clusters' mean arrivals at the
-slow corner are balanced by whole buffers ahead of each tap, placed by the
-stage that feeds it. The counts are chosen together for the least spread of
-the means, with the fewest buffers among equal spreads: padding each cluster
-to within half a buffer of the latest one alone could make a padded cluster
-the new latest, and left 0.726 ns of skew at the density of section 6.6.
-``axil_clk`` is then brought to the flop-weighted mean arrival of ``clk`` by
-buffers ahead of its tap. The buffers of run 009 are listed in the following
-table.
+Before the taps are chosen, a clock gate that stands more than 200 um from
+the centre of its flops, and farther from it than any of them, moves to that
+centre: the placer puts a gate by the logic of its enable, and the motion
+vector banks' gates stood 700 to 900 um from their flops, on another
+cluster's tap, so that those flops came out 0.2 ns before the rest of the
+clock. A gate whose flops spread widely stays where it is; moved to their
+centre, four such gates crowded their trees' roots into one gcell. 41
+gates moved in the release layout (run 014). A window gate whose valid flop
+stands by the valid select and whose seven state flops stand by the state
+select, up to 580 um away, keeps a tree of several buffers, and its flops
+are among the latest sinks. A copy of such a gate for the far group was
+tried: the proof of the routed netlist then found no relation between the
+copied latches and the RTL's registers and ended undecided, so no gate is
+copied.
+
+The tree builder works on the fourteen tap nets, on the 560 gate outputs and
+on the tap net of ``axil_clk``, with a bound on skew and a slew aim of 0.2 ns
+at the slow corner, which keeps the typical corner under the 150 ps of
+sign-off. A gate left to drive its eight flops alone gave them up to 350 ps
+of slew at the typical corner (run 004). The bank gates drive up to 64 flops
+each, and behind the smallest gate the builder spent two levels and about
+0.65 ns, so the flow gives them the largest size, sdlclkp_4.
+
+Behind one gated tap, a gate with few flops comes out earlier than one whose
+flops take two levels of the builder's tree, which spread a tap's flops over
+up to 0.66 ns (run 013). After the tree, each gate whose flops arrive more
+than 0.08 ns before the mean of its tap's gates takes clkbuf_2 buffers ahead
+of its clock pin, beside it, for the difference: 118 buffers in run 014.
+The clusters' mean arrivals at the slow corner are then balanced by whole
+clkbuf_8 buffers ahead of each tap, placed by the stage that feeds it. The
+counts are chosen together for the least spread of the means, with the
+fewest buffers among equal spreads: padding each cluster to within half a
+buffer of the latest one alone could make a padded cluster the new latest,
+and left 0.726 ns of skew at the density of section 6.6. For each target
+from half a buffer under the latest mean to one buffer past it, in steps of
+1 ps, each tap takes the count that brings it nearest the target, and the
+counts of the least spread are kept; this gives the least spread within
+1 ps, whereas a search of every choice ran out of memory on fourteen taps. ``axil_clk`` is then
+brought to the flop-weighted mean arrival of ``clk`` by buffers ahead of its
+tap. The buffers of run 014 are listed in the following table.
 
 =============== ===================== =========== ============================
 Place           Cell                  Count       Delay added, slow (ns)
 =============== ===================== =========== ============================
-tap 0           clkbuf_8              1           0.299
-tap 1           clkbuf_8              1           0.324
-tap 2           clkbuf_8              1           0.309
-axil_clk tap    clkbuf_8              7           1.729
+tap 0           clkbuf_8              1           0.297
+tap 1           clkbuf_8              2           0.531
+tap 2           clkbuf_8              1           0.293
+tap 3           clkbuf_8              1           0.308
+tap 4           clkbuf_8              2           0.492
+tap 5           clkbuf_8              2           0.542
+tap gated_2     clkbuf_8              3           0.787
+tap gated_4     clkbuf_8              2           0.555
+tap gated_5     clkbuf_8              2           0.541
+tap bank_1      clkbuf_8              3           0.801
+tap bank_2      clkbuf_8              5           1.277
+tap bank_3      clkbuf_8              1           0.340
+tap bank_4      clkbuf_8              2           0.564
+axil_clk tap    clkbuf_8              9           2.207
 =============== ===================== =========== ============================
+
+The scan chains take the flops behind one clock gate one after another
+(section 6.4). Chains that passed from gate to gate every few flops needed
+about 1,200 hold buffers on their scan inputs, because gated branches arrive
+apart by up to the margin of their balance.
 
 7.4 Repair
 ----------
 
 Timing repair inside the tree step is skipped. After the tree the flow sets
 ``clock_tree_built``, reads the SDC again so that port budgets count from the
-mean clock arrival, and repairs setup and then hold at both corners with a
-hold margin of 0.15 ns, before it legalizes.
+mean clock arrival, and repairs setup by cell sizes and pin swaps alone, with
+buffers only where an end still misses, and then hold at both corners with a
+hold margin of 0.15 ns, before it legalizes. In release 1.0 the full setup
+repair met every end by sizing in its first step and then still added about
+3,000 buffers to keep slack beyond the clock (section 10.3). The repair after
+global routing likewise takes sizes and pin swaps alone for setup: with
+every move allowed it added 512 buffers on paths that met.
 
 7.5 Targets and results
 -----------------------
@@ -1148,27 +1295,34 @@ hold margin of 0.15 ns, before it legalizes.
 Insertion delay and skew are plain slow-corner delays from each clock pin to
 every flop and SRAM clock pin of both clocks, without the OCV and aging
 derates, which the timing checks apply on top. The targets and the routed
-results with extracted wires (run 010) are listed in the following table.
+results with extracted wires (run 014) are listed in the following table.
 
 ================================== =============================== ===========================
 Target                             Value                           Routed
 ================================== =============================== ===========================
-Insertion delay, slow              3.5 ns at most                  2.884 ns
-Skew across both clocks, slow      0.7 ns at most                  0.527 ns
+Insertion delay, slow              3.5 ns at most                  3.433 ns
+Skew across both clocks, slow      0.7 ns at most                  0.655 ns (0.674 ns by the
+                                                                   sign-off command)
 Clock transition                   0.5 ns at every corner (SDC)    met (sign-off electrical)
-Clock pin slew, typical            150 ps at most                  126.5 ps (sign-off clocks)
-Port path registers                within 3% of the period or      0.333 ns (sign-off clocks)
+Clock pin slew, typical            150 ps at most                  113.6 ps (sign-off clocks)
+Port path registers                within 3% of the period or      0.176 ns (sign-off clocks)
                                    500 ps of the mean arrival
-Trunk, clk                         met3 and met4 at twice the      239 segments, none off
-                                   least width and spacing         the rule
-Trunk, axil_clk                    the same                        69 segments, none off
-                                                                   the rule
+Trunk, clk                         met3 and met4 at twice the      814 segments on 59 nets,
+                                   least width and spacing         none off the rule
+Trunk, axil_clk                    the same                        76 segments on 13 nets,
+                                                                   none off the rule
 ================================== =============================== ===========================
 
-The mean arrivals are 2.537 ns at the flops of ``clk``, 2.560 ns at the SRAM
-clock pins and 2.536 ns at the flops of ``axil_clk``, whose 183 flops lie
-between 2.518 and 2.539 ns. The trunk of ``clk`` has 3,752 um of met3 and
-2,517 um of met4, that of ``axil_clk`` 678 um of met3 and 182 um of met4, and
+The mean arrivals are 2.975 ns at the flops of ``clk``, 2.994 ns at the SRAM
+clock pins and 2.978 ns at the flops of ``axil_clk``, whose 183 flops lie
+between 2.952 and 2.985 ns. The earliest sinks are motion vector flops of
+the binarizer (2.779 ns), the latest the valid flop of window entry 212
+(3.433 ns), whose gate's flops lie in two groups (section 7.3). The
+skew leaves 45 ps to the target and the insertion 67 ps. In release 1.0
+(run 010) insertion was 2.884 ns and skew 0.527 ns; the gated taps, their
+balance buffers and the gate pads add about 0.55 ns. The trunk of ``clk``
+has 12,680 um of met3 and 10,227 um of met4 with its gated branches, that of
+``axil_clk`` 634 um of met3 and 194 um of met4, and
 every piece of met1 or met2 is a pin access of 13.2 um or less. In run 004
 one SRAM clock pin, clk1 of ``u_context.u_mn_i``, whose port is unused, saw
 223 ps at the typical corner; sign-off counts the flops only.
@@ -1217,6 +1371,121 @@ collects the current of a 102 um band, 1.31 uA/um, and drops i r L^2 / 8 =
 24.6 mV over its 2,904 um. The met4 pieces between met5 straps add 0.05 mV and
 the rails 0.01 mV. The drop of about 25 mV on each net is 1.4% of the supply,
 against the 3% allowed.
+
+8.1 Decoupling capacitance
+--------------------------
+
+The free rows are filled with the kit's decap cells ahead of detailed
+routing, since cells added after routing can break spacing to its wires. In
+each gap of a row the widest cells that fit go first, from decap_12 down to
+decap_3. Gaps within 20 um of a trunk stage, a balance buffer, a clock gate
+or an SRAM supply pin are filled whole. Every other gap keeps 4 sites free at
+its end, because antenna repair after detailed routing puts diodes and
+buffers beside the nets that it mends; those sites and gaps under 3 sites
+take plain fill after routing. ``make decap-report`` counts the decap cells of
+the routed layout and takes each cell's capacitance between VPWR and VGND
+from an AC analysis at 1 MHz of the kit's cell netlist with the kit's
+typical models at 1.8 V. The capacitance is one capacitor between the two
+rails, so each rail sees all of it. The figures of run 014 are given in the
+following table.
+
+=================== ========= ============= ============ ===========
+Cell                Count     Area (um2)    Each (fF)    All (nF)
+=================== ========= ============= ============ ===========
+decap_3             10,636    39,923        6.77         0.072
+decap_4             8,856     44,323        11.77        0.104
+decap_6             28,020    210,352       21.74        0.609
+decap_8             15,817    158,322       31.72        0.502
+decap_12            141,028   2,117,451     51.69        7.289
+all                 204,357   2,570,370                  8.576
+=================== ========= ============= ============ ===========
+
+The leakage of a decap cell is 3.2 pW in the typical library, so the decap
+adds under 1 uW. The routed layout passes the router's check, DRC, LVS and
+the floorplan check with it (run 014).
+
+8.2 Clock gating of register banks
+----------------------------------
+
+Release 1.0 gated only the window's 460 entries. Its other 5,013 enable
+flops held their value through the flop's own feedback multiplexer and took
+a clock edge every cycle, at about 3.9 uW each on the workload, against
+1.0 uW for a plain scan flop. The register banks that load under one enable
+now run on ``lyssa_clock_gate``, in the RTL, with the enable that the bank's
+load condition already computed and the test enable on ``scan_en``. A bank
+over 64 flops is split into slices of at most 64 with a gate each, so that
+every gate drives a small tree of similar depth, and banks under 16 flops
+stay as they are. Where the entries of one array load on different gates,
+each entry is a register of its own, assigned into the array that the reads
+use, so that no array is written on several clocks. 100 gates take 4,433 flops, and the enable flops fall from
+5,013 to 1,192. Left ungated are the input word registers, whose ``syn_data``
+hold at the fast corner must not move with a gate's delay, the output stage
+behind ``m_axis_tdata``, the register block on ``axil_clk``, the reset
+synchronizers, the context engine's head, spare and stage-1 registers, whose
+enables lie on the block's worst setup path, and entries of under 16 flops.
+
+Logic power is the sign-off command's power less its macro power, on the
+workload of section 11.3. The target is at most 38.4 mW, 20% below release
+1.0. The logic power of each unit and of the banks that took the most power
+in release 1.0 is listed in the following tables, before (run 010) and after
+(run 014), as ``scripts/power_table.py`` gives it from the two runs' instance
+power.
+
+============================================== ============ ============
+Unit                                               1.0 (mW)     1.1 (mW)
+============================================== ============ ============
+top level: clock tree, repair and port cells          20.60        20.70
+binarizer                                             11.30         3.37
+input stage                                            4.58         2.24
+context engine                                         4.40         4.10
+coder                                                  3.36         2.47
+packer                                                 2.51         1.76
+registers                                              1.25         1.25
+logic in all                                          48.01        35.89
+============================================== ============ ============
+
+The 25 banks that took the most power in release 1.0 are listed in the
+following table, with their enable flops before and after.
+
+==================================== ====== ============= ========= =========
+Register bank                         Flops  Enable flops  1.0 (mW)  1.1 (mW)
+==================================== ====== ============= ========= =========
+u_binarizer.u_front.cur_mvd             384        0 to 0     1.146     0.049
+u_input.queue_word                      256      256 to 0     0.994     0.175
+u_input.queue_map                       256      256 to 0     0.977     0.162
+u_binarizer.u_front.pf_rec              248      248 to 0     0.919     0.008
+u_binarizer.u_front.left_rec            247      247 to 0     0.915     0.008
+u_binarizer.u_pack.q_ctx                144    144 to 144     0.607     0.612
+u_packer.u_fifo.entry_data              160     160 to 32     0.603     0.140
+u_binarizer.u_emit.q_ctx                144      144 to 0     0.558     0.065
+u_binarizer.u_emit.q_data               128      128 to 0     0.491     0.053
+u_binarizer.u_levels.word_q             128      128 to 0     0.487     0.017
+u_coder.head_word                        87       87 to 0     0.487     0.419
+u_binarizer.u_pack.c_data               128      128 to 0     0.475     0.001
+u_binarizer.u_front.top_right           124      124 to 0     0.459     0.002
+u_binarizer.u_front.av                  123      123 to 0     0.457     0.008
+u_binarizer.u_front.wr_rec              123      123 to 0     0.457     0.008
+u_context.head_word                     113    111 to 111     0.442     0.447
+u_context.spare_word                    113    113 to 113     0.423     0.424
+u_context.u_window.g_entry.state       3220        0 to 0     0.367     0.367
+u_binarizer.u_front.lv_mvd               96       96 to 0     0.356     0.006
+u_coder.spare_word                       87       87 to 0     0.344     0.008
+u_context.cx_data                        64       64 to 0     0.342     0.256
+u_coder.u_range.out_data                 64       64 to 0     0.325     0.222
+u_coder.u_low.out_data                   64       64 to 0     0.323     0.218
+u_coder.u_low.operand_data               64       64 to 0     0.321     0.220
+u_packer.u_bytes.acc                     96        0 to 0     0.292     0.293
+==================================== ====== ============= ========= =========
+
+The logic power falls from 48.01 mW to 35.89 mW, 25% below release 1.0 and
+under the target of 38.4 mW (run 014; 34.88 mW in run 013, before the
+per-entry registers). Most of the fall is in the binarizer, whose neighbor,
+element and job registers load a few times a macroblock. The
+context engine's head, spare and window registers keep their power: the
+window was gated already and the head and spare words stay enable flops. The
+top level, which holds the clock tree, the repair buffers and the port
+buffers, keeps almost all of its power; the clock tree grew with the gated
+taps as the enable nets' buffers went.
 
 9 Timing
 ========
@@ -1449,10 +1718,114 @@ u_regs          about 1,500  as planned
 =============== ============ ==============================================
 
 After scan insertion, placement repair and the scan enable tree, 49,587 cells
-are placed (taps aside) in run 002. The corrected planned size is therefore
-about 50,000 placed cells, and the routed layout holds 52,047 (run 010). The
-locked bar of 72,000 synthesized cells is met.
+were placed (taps aside) in run 002, and the routed layout of release 1.0
+held 52,047 (run 010). The target of release 1.1 is at most 49,500 placed
+cells with the new clock gates and their trees counted in and the spare cells
+aside, and a cell area below release 1.0's 614,293 um2. The figures of the
+sign-off command are given in the following table.
 
+=================================== ============== ============== ================
+Figure                              1.0 (run 010)  1.1 (run 014)  Target of 1.1
+=================================== ============== ============== ================
+placed cells, with the spares       52,047         51,201
+spare cells                         0              960
+placed cells, spares aside          52,047         50,241         49,500 at most
+cell area, with the spares (um2)    614,293        620,805
+cell area, spares aside (um2)       614,293        613,118        under 614,293
+utilization                         46.2%          46.3%
+=================================== ============== ============== ================
+
+The spares' own area, 7,687 um2, is the sum of their masters' areas in the
+routed database.
+
+10.3 Cells added after synthesis
+--------------------------------
+
+``make cell-accounting`` reads the database of each stage of the flow,
+assigns every cell that a stage added to the step that added it by the
+stage and the cell's name, and follows each added repeater back to the net
+at the root of its tree, which it sorts by kind. The cells of the release
+1.0 layout (run 010) and of release 1.1 (run 014) are listed in the
+following table, with the nets that each step's repeaters serve in release
+1.1.
+
+====================================== ========= ========= ========================================
+Step                                         1.0       1.1 Nets served in 1.1
+====================================== ========= ========= ========================================
+timing repair at the floorplan               225       200 logic 186, flop outputs 14
+tie cells                                     65        71 constant inputs
+port buffers                                 216       227 other ports 137, flop outputs 85, logic
+                                                           3, reset port 2
+repair in global placement                 6,427         0
+slew and load repair after placement         117     4,588 logic 3397, flop outputs 1180, other
+                                                           ports 11
+scan enable tree                             900       598 scan enable 598
+spare cells                                    0       960 none: inputs tied, outputs open
+clock trunk                                   18        49 clock 49
+clock tree                                 1,245     1,558 clock 1558
+clock balance buffers                         10       154 clock 154
+SRAM clock drivers                            16        16 clock 16
+timing repair after the tree               2,161         0
+hold repair                                  301     1,447 flop outputs 999, logic 392, other ports
+                                                           56
+repair after global routing                    7       101 logic 77, flop outputs 19, other ports 4
+antenna repair                               232       260 logic 73, flop outputs 66, other ports 9
+synthesis (kept)                          40,115    40,980
+all cells of the routed layout            52,055    51,209
+====================================== ========= ========= ========================================
+
+In release 1.0 global placement kept the buffers and sizes of its trial
+repairs: 7,895 cells, of which 6,427 were still in the routed layout,
+served slew, load and timing estimates on wires that did not exist yet.
+Global placement now keeps none. The repair after placement then meets the
+slew and load limits of the SDC and the kit with fewer buffers, and the
+setup repair after the tree sizes cells and swaps pins alone, where release
+1.0's repair had added about 3,000 buffers after it met every end by sizing.
+Hold repair and its margin of 0.15 ns stay: release 1.0 ended at +0.067 ns at
+the fast corner, so the estimate that the repair works on is already
+optimistic. Hold repair grew instead, from 301 cells to 1,447, since the
+gated branches arrive apart by up to the margin of their balance (section
+7.3); ordering the scan chains by gate took it from 2,601 to 1,409 in run
+013. The setup repair after global routing now sizes cells and swaps pins
+alone too, and only the nets into SRAM pins take the slew margin of section
+6.6. The routed layout holds 51,209 cells with the eight macros. No single net's fanout gives a tree as large as the placement repairs
+of release 1.0 did: the largest tree is that of ``scan_en``, and no
+restructuring of the RTL was needed for a select tree. The target of 49,500
+placed cells is missed by 741 cells; it stays open in
+``signoff/pending`` with what limits it (section 10.4).
+
+10.4 Attempts on the cell count
+-------------------------------
+
+Four changes were made to reach 49,500 placed cells. Each was kept, and the
+count of each step is that of a whole layout run. They are listed in the
+following table.
+
+======================================== ============= =====================
+Change                                   Placed cells  Run
+                                         (spares
+                                         aside)
+======================================== ============= =====================
+release 1.0                              52,047        010
+gated RTL, placement keeps no trial      51,292        013
+repairs, setup by sizing
+scan chains ordered by clock gate        50,020        013
+setup after global routing by sizing,    50,241        014
+slew margin only on SRAM nets
+======================================== ============= =====================
+
+Between the third and the fourth, the per-entry registers of section 8.2
+and the slew repair after the diodes with its margin on every net took the
+count to 51,051 (51,996 with 945 spares, the sign-off command's placement
+check on a layout of the run 014 series).The fourth change took that layout to 50,241, together with the tree
+changes of section 7.3: the repair after global routing, setup and slew,
+left 101 cells where it had left 881 (512 of them buffers of the setup
+repair), the clock tree 1,558 where it had 1,626, and hold repair 1,447
+where it had 1,601 (``make cell-accounting`` on both layouts).
+
+What is left is the hold repair between gated and free flops and the scan
+enable tree of 10,735 enables, which the repair after placement builds for
+the slew limit with at most 64 pins a net.
 
 11 Verification
 ===============
@@ -1774,9 +2147,14 @@ only by chance. Table reads during coding are checked, but table writes during
 an initialization are not, since software must not make them. The
 combinational check covers ``syn_ready`` only, and the scan ports are held at 0.
 
-The mutation check of the sign-off command catches 28 of 30 mutants over all
-modules and 18 of 20 in control logic with these runs and those of the second
-testbench (section 11.5). The second testbench alone catches the skid head of
+The mutation check of the sign-off command catches 29 of 30 mutants over all
+modules (96.7%) and 19 of 20 in control logic (95.0%) with these runs and
+those of the second testbench (section 11.5), and 93.3% and 95.0% with the
+locked testbench alone (run 014, whose draw is that of run 013). It proves
+mutants 2 (``job_aux``) and 101 (``op_comp``) equivalent to the design and
+leaves them out; mutants 29 (``cur_mvd`` clear value) and 107
+(``line_rd_en`` without reset) survive. In run 013 the check counted all
+four as survivors. The second testbench alone catches the skid head of
 the packer loading only through its gate enable (``u_packer.head_load``
 without its empty-head term). That mutant misloads only when the coder pushes
 into an empty head in a cycle in which the byte stage refuses, which the
@@ -1788,8 +2166,8 @@ slice's first ALIGN in the coder while its first bins arrive
 overwrite the oldest unread word (``u_out_fifo`` port 0 enabled while idle),
 and the last slice of case field puts a level at scan position 57 into short
 8x8 blocks, whose maps reach the last slot of the input stage's queue
-(``u_input`` map bit 57 of that slot). The survivors of the present draw are
-listed in the following table.
+(``u_input`` map bit 57 of that slot). The four mutants of the present draw
+that no run catches are listed in the following table.
 
 ========================================= ===============================================
 Survivor                                  Reason
@@ -1816,6 +2194,17 @@ u_front.line_rd_en never reset            no effect at the ports: the prefetch d
                                           two cycles early, before any macroblock reads
                                           the line (240 reset offsets tried)
 ========================================= ===============================================
+
+One survivor of release 1.0 is not in the present draw and stays a listed
+miss: ``u_coder.spare_valid`` without its reset is caught neither by the
+testbench nor by the random-start reset runs (seeds 1 to 8); in a trial of
+seeds 1 to 64 outside the set only seed 54 caught it. Branch coverage is
+99.305% (1,143 of 1,151), against 99.32% (1,166 of 1,174) in release 1.0:
+the same eight branches stay uncovered, and 23 covered branches of load
+enables went into the clock gates (section 8.2). The eight are reached only
+by content the cases lack: scaled neighbour mvd values above 33, outstanding
+runs of 32 bits or more in the coder, a CBP operation with no pattern, and
+three default items that are probably unreachable.
 
 11.10 Four-state and scan shift simulations
 -------------------------------------------
@@ -2075,3 +2464,35 @@ the tables held in the installed decoder library, because the standard's text
 was not at hand, and were not compared with the standard's printed tables. The
 state transitions, scans and 8x8 significance maps were typed separately and
 agree with that library.
+
+13 Spare cells and ECO
+======================
+
+The spare cells of section 6.7 take 960 of the 51,201 placed cells, 1.9% (run 014). A
+metal-only change on them is rehearsed once for the release record, on a copy
+of the routed database that is never released. The change, its patch, bench,
+layout script, proof and sign-off are described in the ECO notes, "Lyssa-CABAC
+ECO: CONFIG Error Flag", and built by ``make eco``. The patch adds a sticky
+flag of refused AXI4-Lite accesses at CONFIG bit 31, which the release
+testbench does not compare and the ECO's own bench does, so its effect reaches
+the output ``s_axil_rdata[31]``, a compared point of the proof. It takes one
+spare flop and four spare gates of one cluster. The results of run 014 are
+given in the following table.
+
+=================================== ==============================================
+Step                                Result (run 014)
+=================================== ==============================================
+spares taken                        spare_41: dfrtp_2 (flag), nor2_2, inv_2,
+                                    nand2_2, mux2_2; 955 of 960 left
+nets routed again                   12, no antenna fault on them
+proof against the patched RTL       equivalent, spares let off by name
+proof with the mux's data inputs    not equivalent, as it must be
+swapped
+ECO bench                           passes on the patched RTL and on the routed
+                                    ECO netlist, fails on the unpatched RTL
+sign-off of lyssa_cabac-eco         SIGNOFF PASS, 30 checks; frozen base
+                                    layers, pins and outline: 0 changes each
+setup and hold slack                +0.556 ns ss, +0.127 ns ff (release
+                                    +0.557, +0.127)
+=================================== ==============================================
+

@@ -25,6 +25,8 @@ Run   Stage reached   WNS     TNS    Hold   Overflow   DRC       Area (um2)
 010   sign-off        +0.722  0      +0.067 0          0         2,540,418
 011   ECO rehearsal   +0.722  0      +0.067 n/a        15        2,540,497
 012   ECO, spare base n/a     n/a    n/a    n/a        0         n/a
+013   sign-off        +0.745  0      +0.107 0          0         2,537,327
+014   sign-off        +0.557  0      +0.127 0          0         2,546,931
 ===== =============== ======= ====== ====== ========== ========= ============
 
 Area is the instances' area (cells and macros) in run 001, and cell area after
@@ -48,3 +50,10 @@ run 010's layout; its DRC markers lie in the stand-ins' rows alone.
 Run 012 makes that ECO on the candidate 1.1 base with spare cells; its DRC
 column is the router's count, and only the layout checks of the sign-off
 command ran.
+Run 013 brings in the bank clock gates, the tree plan for them, the area
+recovery, the decap and the spare cells, over a series of layouts; its row is
+the first whole sign-off run of the gated layout, which failed the electrical
+check on twelve SRAM data inputs before the slew repair after the diodes.
+Run 014 is the release run of release 1.1: ``make signoff``, ``make eco`` and
+``.ci/run`` from clean clones.
+
