@@ -15,9 +15,16 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 RTL_FILES ?= $(shell python3 scripts/design_files.py design.json)
-FUNC_SDC  := constraints/lyssa_cabac_func.sdc
-SHIFT_SDC := constraints/lyssa_cabac_shift.sdc
-CONFIG    := flow/config.mk
+# Two speed grades of one layout: 75 MHz and 83 MHz. Each grade's
+# mission-mode SDC sets its periods and sources the common body; the scan
+# shift SDC is the same at both. The layout is built to the 83 MHz grade.
+GRADES         := 75mhz 83mhz
+FUNC_SDC_75mhz := constraints/lyssa_cabac_func.sdc
+FUNC_SDC_83mhz := constraints/lyssa_cabac_83mhz_func.sdc
+SDC_COMMON     := constraints/lyssa_cabac_func_common.sdc
+FUNC_SDC       := $(FUNC_SDC_83mhz)
+SHIFT_SDC      := constraints/lyssa_cabac_shift.sdc
+CONFIG         := flow/config.mk
 
 VIEWS     := $(BUILD)/views
 SYNTH     := $(BUILD)/synth
@@ -60,7 +67,7 @@ $(VIEWS)/views.done: scripts/sram_views.py
 	cd $(VIEWS) && md5sum *.lef *.lib > views.done
 
 $(STAMPS)/synth.sum: FORCE $(VIEWS)/views.done
-	@scripts/digest.sh $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(VIEWS)/views.done; \
+	@scripts/digest.sh $@ $(RTL_FILES) $(FUNC_SDC) $(SDC_COMMON) tools/synth.tcl tools/tools.mk $(VIEWS)/views.done; \
 	  test $$? -le 1
 
 $(NETLIST): $(STAMPS)/synth.sum
@@ -81,9 +88,13 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	cmp -s $< $@ || { cp $< $@ && rm -f $(RESULTS)/1_synth.odb; }
 	touch $@
 
-$(RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
+# The flow's copy of the SDC lies in its own folder, so the common body is
+# inlined into it.
+$(RESULTS)/1_2_yosys.sdc: $(FUNC_SDC) $(SDC_COMMON) scripts/sdc_flat.py
 	mkdir -p $(RESULTS)
-	cmp -s $< $@ || { cp $< $@ && rm -f $(RESULTS)/1_synth.odb; }
+	python3 scripts/sdc_flat.py $(FUNC_SDC) $@.new
+	cmp -s $@.new $@ || { mv $@.new $@ && rm -f $(RESULTS)/1_synth.odb; }
+	rm -f $@.new
 	touch $@
 
 # Changed hooks or settings restart the flow at their stage.
@@ -119,7 +130,7 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(FLOW_INPUTS)
 	$(FLOW) place
 
-$(BUILD)/reports/place_timing.rpt: $(PLACED_DEF) scripts/report_timing.tcl $(FUNC_SDC)
+$(BUILD)/reports/place_timing.rpt: $(PLACED_DEF) scripts/report_timing.tcl $(FUNC_SDC) $(SDC_COMMON)
 	mkdir -p $(@D)
 	LYSSA_DEF=$< LYSSA_SDC=$(FUNC_SDC) $(OPEN_TOOL) scripts/report_timing.tcl 2>&1 | tee $@
 
@@ -138,7 +149,7 @@ FINAL_GDS := $(BUILD)/$(TOP).gds
 LATE_FLOW = $(FLOW) $(LATE_FLOW_TOOLS) $(addprefix -o ,$(abspath $(CTS_HOOKS) $(ROUTE_HOOKS)))
 
 $(STAMPS)/cts.sum: FORCE
-	@scripts/digest.sh $@ $(CTS_HOOKS) $(FUNC_SDC) tools/tools.mk; \
+	@scripts/digest.sh $@ $(CTS_HOOKS) $(FUNC_SDC) $(SDC_COMMON) tools/tools.mk; \
 	  case $$? in 0) rm -f $(RESULTS)/4_1_cts.odb ;; 1) ;; *) exit 1 ;; esac
 
 $(STAMPS)/route.sum: FORCE
@@ -410,7 +421,7 @@ $(ECO)/rtl.done: $(ECO_PATCH) $(RTL_FILES) design.json scripts/eco_design.py
 
 eco-rtl: $(ECO)/rtl.done
 
-$(ECO_NETLIST): $(ECO)/rtl.done $(VIEWS)/views.done $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+$(ECO_NETLIST): $(ECO)/rtl.done $(VIEWS)/views.done $(FUNC_SDC) $(SDC_COMMON) tools/synth.tcl tools/tools.mk
 	mkdir -p $(ECO_SYNTH)
 	env LYSSA_SCAN_FREE=1 $(call synthesize,$(ECO_SYNTH),$(VIEWS),$(FUNC_SDC),$(THREADS),$(TOP),$(ECO_FILES)) \
 	  2>&1 | tee $(ECO_SYNTH)/synth.log

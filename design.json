@@ -97,7 +97,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/lyssa_cabac_func.sdc"
+      "constraints/lyssa_cabac_83mhz_func.sdc"
     ]
   },
   "goal": {

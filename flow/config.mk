@@ -14,9 +14,10 @@ export DESIGN_NICKNAME = lyssa_cabac
 # Design and views
 # ===========================================================================
 
-# The netlist comes from synthesis, which runs outside this flow.
+# The netlist comes from synthesis, which runs outside this flow. The layout
+# is built to the 83 MHz grade and signed off at both grades.
 export VERILOG_FILES = $(LYSSA_BUILD)/synth/lyssa_cabac.v
-export SDC_FILE      = $(LYSSA_ROOT)/constraints/lyssa_cabac_func.sdc
+export SDC_FILE      = $(LYSSA_ROOT)/constraints/lyssa_cabac_83mhz_func.sdc
 
 SRAM_MACROS  = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS   = $(LYSSA_BUILD)/views
@@ -110,7 +111,7 @@ export SETUP_MOVE_SEQUENCE = sizeup,swap
 # under a name of their own. The reach is in um.
 export PRE_CTS_TCL          = $(FLOW_HOOKS)/cts_trunk.tcl
 export POST_CTS_TCL         = $(FLOW_HOOKS)/cts_repair.tcl
-export LYSSA_SDC            = $(LYSSA_ROOT)/constraints/lyssa_cabac_func.sdc
+export LYSSA_SDC            = $(LYSSA_ROOT)/constraints/lyssa_cabac_83mhz_func.sdc
 export LYSSA_CLOCK_TAPS     = 3 2
 export LYSSA_TRUNK_INVERTER = sky130_fd_sc_hd__clkinv_16
 export LYSSA_TRUNK_SPLIT    = 0.3
