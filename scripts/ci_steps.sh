@@ -32,7 +32,7 @@ step cases      python3 model/generate.py --check
 step model      python3 model/check.py
 
 # unit benches
-for unit in input regs binarizer core top; do
+for unit in input regs binarizer core top packer; do
   step "unit-$unit" sh "tests/unit/$unit/run.sh"
 done
 
