@@ -23,7 +23,9 @@ FUNC_SDC_75mhz := constraints/lyssa_cabac_func.sdc
 FUNC_SDC_83mhz := constraints/lyssa_cabac_83mhz_func.sdc
 SDC_COMMON     := constraints/lyssa_cabac_func_common.sdc
 FUNC_SDC       := $(FUNC_SDC_83mhz)
+GRADE_SDCS     := 75mhz:$(FUNC_SDC_75mhz) 83mhz:$(FUNC_SDC_83mhz)
 SHIFT_SDC      := constraints/lyssa_cabac_shift.sdc
+GRADE_DESIGN   := designs/lyssa_cabac_83mhz.json
 CONFIG         := flow/config.mk
 
 VIEWS     := $(BUILD)/views
@@ -187,30 +189,45 @@ $(FINAL_GDS): $(RESULTS)/6_final.gds scripts/gds_pins.py
 check-trunk:
 	python3 scripts/check_trunk.py $(FINAL_DEF)
 
+# The tree's insertion and skew at each grade's constraints
 clock-report:
 	mkdir -p $(BUILD)/reports
-	LYSSA_DEF=$(FINAL_DEF) LYSSA_SDC=$(FUNC_SDC) LYSSA_SPEF=$(BUILD)/reports/clock.spef \
-	  $(OPEN_TOOL) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/reports/clock.rpt
+	status=0; \
+	for pair in $(GRADE_SDCS); do \
+	  grade=$${pair%%:*}; sdc=$${pair#*:}; \
+	  LYSSA_DEF=$(FINAL_DEF) LYSSA_SDC=$${sdc} LYSSA_SPEF=$(BUILD)/reports/clock_$${grade}.spef \
+	    $(OPEN_TOOL) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/reports/clock_$${grade}.rpt || status=1; \
+	done; \
+	exit $$status
 
-# Both modes run, and either fails the target.
+# Mission mode at each grade and the shift mode, and any failure fails the
+# target.
 derated-timing:
 	mkdir -p $(BUILD)/reports
 	status=0; \
-	LYSSA_DEF=$(FINAL_DEF) LYSSA_MODE=func LYSSA_SDC=$(FUNC_SDC) LYSSA_SPEF=$(BUILD)/reports/derated_func.spef \
-	  $(OPEN_TOOL) scripts/derated_timing.tcl 2>&1 \
-	  | tee $(BUILD)/reports/derated_func.rpt || status=1; \
+	for pair in $(GRADE_SDCS); do \
+	  grade=$${pair%%:*}; sdc=$${pair#*:}; \
+	  LYSSA_DEF=$(FINAL_DEF) LYSSA_MODE=func LYSSA_SDC=$${sdc} LYSSA_SPEF=$(BUILD)/reports/derated_func_$${grade}.spef \
+	    $(OPEN_TOOL) scripts/derated_timing.tcl 2>&1 \
+	    | tee $(BUILD)/reports/derated_func_$${grade}.rpt || status=1; \
+	done; \
 	LYSSA_DEF=$(FINAL_DEF) LYSSA_MODE=shift LYSSA_SDC=$(SHIFT_SDC) LYSSA_SPEF=$(BUILD)/reports/derated_shift.spef \
 	  $(OPEN_TOOL) scripts/derated_timing.tcl 2>&1 \
 	  | tee $(BUILD)/reports/derated_shift.rpt || status=1; \
 	exit $$status
 
 # How far the SRAM macros may slow before a path fails, against the kit's
-# own typical to slow ratios. The margins are figures, so the target fails
-# only when a class of paths is missing or a step cannot run.
+# own typical to slow ratios, at each grade. The margins are figures, so the
+# target fails only when a class of paths is missing or a step cannot run.
 sram-margin:
 	mkdir -p $(BUILD)/reports
-	LYSSA_DEF=$(FINAL_DEF) LYSSA_SDC=$(FUNC_SDC) LYSSA_SPEF=$(BUILD)/reports/sram_margin.spef \
-	  $(OPEN_TOOL) scripts/sram_margin.tcl 2>&1 | tee $(BUILD)/reports/sram_margin.rpt
+	status=0; \
+	for pair in $(GRADE_SDCS); do \
+	  grade=$${pair%%:*}; sdc=$${pair#*:}; \
+	  LYSSA_DEF=$(FINAL_DEF) LYSSA_SDC=$${sdc} LYSSA_SPEF=$(BUILD)/reports/sram_margin_$${grade}.spef \
+	    $(OPEN_TOOL) scripts/sram_margin.tcl 2>&1 | tee $(BUILD)/reports/sram_margin_$${grade}.rpt || status=1; \
+	done; \
+	exit $$status
 
 # Cells added after synthesis, by the step that added them and the nets
 # that their repeaters serve, from each stage's database
@@ -302,9 +319,11 @@ check-floorplan: place
 ci-flow: $(FLOW_INPUTS)
 	$(FLOW) 3_3_place_gp
 	@$(MAKE) --no-print-directory $(FLOORPLAN_DEF) $(GLOBAL_DEF)
-	LYSSA_DEF=$(GLOBAL_DEF) LYSSA_SDC=$(FUNC_SDC) LYSSA_STAGE=global $(OPEN_TOOL) scripts/check_flow.tcl
+	LYSSA_DEF=$(GLOBAL_DEF) LYSSA_SDC=$(FUNC_SDC_83mhz) LYSSA_STAGE=global $(OPEN_TOOL) scripts/check_flow.tcl
+	LYSSA_DEF=$(GLOBAL_DEF) LYSSA_SDC=$(FUNC_SDC_75mhz) LYSSA_STAGE=global $(OPEN_TOOL) scripts/check_flow.tcl
 	LYSSA_DEF=$(GLOBAL_DEF) LYSSA_SDC=$(SHIFT_SDC) LYSSA_STAGE=global $(OPEN_TOOL) scripts/check_flow.tcl
 	signoff run signoff/$(TOP).toml --early $(GLOBAL_DEF)
+	signoff run signoff/$(TOP)_83mhz.toml --early $(GLOBAL_DEF)
 	LYSSA_DEF=$(FLOORPLAN_DEF) LYSSA_STAGE=floorplan $(OPEN_TOOL) scripts/check_floorplan.tcl
 	LYSSA_DEF=$(GLOBAL_DEF) LYSSA_STAGE=global $(OPEN_TOOL) scripts/check_floorplan.tcl
 
@@ -366,14 +385,15 @@ scan-shift: $(SCAN_DEF) $(VIEWS)/views.done
 # Sign-off
 # ===========================================================================
 
-# The whole sign-off run, then the project's own checks. Every step runs,
-# and any failure fails the target. SIGNOFF_ARGS=--record adds the run's
-# figures to runs/signoff.csv.
+# The whole sign-off run at both grades on the same layout, then the
+# project's own checks. Every step runs, and any failure fails the target.
+# SIGNOFF_ARGS=--record adds the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: gds
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TOP)_83mhz.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for target in check-floorplan check-trunk clock-report derated-timing sram-margin handoff handoff-check equivalence-routed four-state; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
@@ -411,12 +431,13 @@ ECO_FLOW = mkdir -p $(ECO_WORK) && env LYSSA_BUILD=$(abspath $(BUILD)) \
 
 .PHONY: eco eco-rtl eco-synth eco-layout eco-equivalence eco-equivalence-negative eco-bench eco-signoff
 
-$(ECO)/rtl.done: $(ECO_PATCH) $(RTL_FILES) design.json scripts/eco_design.py
+$(ECO)/rtl.done: $(ECO_PATCH) $(RTL_FILES) design.json $(GRADE_DESIGN) scripts/eco_design.py
 	rm -rf $(ECO_RTL)
 	mkdir -p $(ECO)
 	cp -r rtl $(ECO_RTL)
 	patch -p1 -d $(ECO) --forward --no-backup-if-mismatch < $(ECO_PATCH)
 	python3 scripts/eco_design.py design.json $(ECO_RTL) > $(ECO_DESIGN)
+	python3 scripts/eco_design.py $(GRADE_DESIGN) $(ECO_RTL) > $(ECO)/design_83mhz.json
 	touch $@
 
 eco-rtl: $(ECO)/rtl.done
@@ -486,8 +507,13 @@ eco-bench: $(ECO)/rtl.done
 	grep -q '^BENCH FAIL' $(ECO)/bench/unpatched.log
 	grep -h '^BENCH' $(ECO)/bench/patched.log $(ECO)/bench/routed.log $(ECO)/bench/unpatched.log
 
+# Both grades, with the same frozen table: a spare-cell fix that breaks the
+# 83 MHz grade fails here even where the 75 MHz grade passes.
 eco-signoff:
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	status=0; \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TOP)_83mhz_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # Every step in order from the routed base; the first failure stops it.
 eco:
@@ -501,6 +527,18 @@ eco:
 # ===========================================================================
 # Function and CI
 # ===========================================================================
+
+# The 83 MHz grade's design file, written from design.json; with
+# GRADE_CHECK=1 the committed copy is compared instead
+GRADE_ARGS   := design.json 12.0 24.0 $(FUNC_SDC_83mhz)
+
+.PHONY: grade-designs
+grade-designs:
+ifeq ($(GRADE_CHECK),1)
+	python3 scripts/grade_design.py --check $(GRADE_ARGS) $(GRADE_DESIGN)
+else
+	python3 scripts/grade_design.py $(GRADE_ARGS) > $(GRADE_DESIGN)
+endif
 
 # Bench and mutants of the RTL, in a folder of their own
 function:

@@ -31,6 +31,9 @@ step() {
 step cases      python3 model/generate.py --check
 step model      python3 model/check.py
 
+# the 83 MHz grade's design file against design.json
+step grades     make grade-designs GRADE_CHECK=1
+
 # unit benches
 for unit in input regs binarizer core top packer; do
   step "unit-$unit" sh "tests/unit/$unit/run.sh"

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# lyssa_cabac_eco.toml: sign-off of the CONFIG error flag ECO
+# lyssa_cabac_eco.toml: sign-off of the CONFIG error flag ECO, 75 MHz
 # ---------------------------------------------------------------------------
 
 include = "signoff/lyssa_cabac.limits.toml"
@@ -18,7 +18,7 @@ gds   = "build/eco/lyssa_cabac.gds"
 [frozen]
 start  = "build/eco/start/lyssa_cabac_final.def"
 keep   = ["base_layers", "pins", "outline"]
-reason = "the flag is wired into spare cells of the 1.1 base layers, so only the metal and via layers may change"
+reason = "the flag is wired into spare cells of the release base layers, so only the metal and via layers may change"
 
 [[extra_bench]]
 top      = "lyssa_eco_tb"

@@ -1,0 +1,75 @@
+# ---------------------------------------------------------------------------
+# lyssa_cabac_83mhz_eco.toml: sign-off of the CONFIG error flag ECO, 83 MHz
+# ---------------------------------------------------------------------------
+
+include = "signoff/lyssa_cabac_83mhz.limits.toml"
+name    = "lyssa_cabac_83mhz-eco"
+design  = "build/eco/design_83mhz.json"
+
+# axil_clk is clk divided by two with rising edges aligned
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/eco/synth/lyssa_cabac.v"
+def   = "build/eco/lyssa_cabac_eco.def"
+gds   = "build/eco/lyssa_cabac.gds"
+
+# ---------------------------------------------------------------- ECO
+[frozen]
+start  = "build/eco/start/lyssa_cabac_final.def"
+keep   = ["base_layers", "pins", "outline"]
+reason = "the flag is wired into spare cells of the release base layers, so only the metal and via layers may change"
+
+[[extra_bench]]
+top      = "lyssa_eco_tb"
+files    = ["eco/lyssa_eco_tb.sv"]
+plusargs = ["+test=error_seen"]
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/lyssa_cabac_83mhz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lyssa_cabac_shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the kit's 0.04 ns slew limit on SRAM address and mask pins is below any sky130hd driver; the SDC's 1.0 ns holds there"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "axil_rst_n"]
+modes  = ["func"]
+reason = "each reset pin enters a two-stage synchronizer in its own domain"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after placement; the RTL ties scan_out low and leaves scan_in open"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
+reason = "the register interface ignores byte address bits 1:0 and the protection bits"
