@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// lyssa_packer_fifo.sv: output FIFO control and AXI4-Stream register
+// lyssa_packer_fifo.sv: output FIFO control and AXI4-Stream skid stage
 // ---------------------------------------------------------------------------
 
 module lyssa_packer_fifo (
@@ -91,7 +91,9 @@ module lyssa_packer_fifo (
   // Reads
   // -------------------------------------------------------------------------
 
-  localparam int QUEUE = 5;
+  // Three entries are the fewest that keep one word a cycle: in a stream
+  // the credit counts one word in the queue, one in the head and two reads.
+  localparam int QUEUE = 3;
 
   logic [31:0] capture;
   logic        read_issued;
@@ -99,10 +101,14 @@ module lyssa_packer_fifo (
   logic [4:0]  tag_issued;
   logic [4:0]  tag_data;
   logic [2:0]  queued;
+  logic        skid_valid;
+  logic        head_valid;
+  logic [2:0]  held;
 
-  // A word is read only while the queue has room for it and for every read
-  // in flight, so tready never reaches the SRAM.
-  assign read_issue = (words != 9'd0) & (queued + 3'(read_issued) + 3'(read_data) < 3'(QUEUE));
+  // A word is read only while the queue, skid and head have room for it and
+  // for every read in flight, so tready never reaches the SRAM.
+  assign held       = queued + 3'(skid_valid) + 3'(head_valid) + 3'(read_issued) + 3'(read_data);
+  assign read_issue = (words != 9'd0) & (held < 3'(QUEUE + 2));
 
   always_ff @(posedge clk) begin
     capture <= sram_rdata;
@@ -128,43 +134,27 @@ module lyssa_packer_fifo (
   // Output queue
   // -------------------------------------------------------------------------
 
-  // entry 0 drives the stream
-  logic [31:0] entry_data [QUEUE];
-  logic [4:0]  entry_tag [QUEUE];
-  logic        pop;
+  // {tlast, tkeep, data}, entry 0 first
+  logic [36:0] entry_data [QUEUE];
+  logic        give;
   logic [2:0]  fill_at;
-  logic [2:0]  queued_next;
 
-  assign pop         = m_axis_tvalid & m_axis_tready;
-  assign fill_at     = queued - 3'(pop);
-  assign queued_next = fill_at + 3'(read_data);
+  // The queue gives its first word whenever the skid is empty, so the word
+  // always has a place and no queue enable or gate sees tready.
+  assign give    = (queued != 3'd0) & ~skid_valid;
+  assign fill_at = queued - 3'(give);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queued        <= 3'd0;
-      m_axis_tvalid <= 1'b0;
+      queued <= 3'd0;
     end else begin
-      queued        <= queued_next;
-      m_axis_tvalid <= queued_next != 3'd0;
+      queued <= fill_at + 3'(read_data);
     end
   end
 
-  // entry 0 drives the port and keeps the clock
-  logic [31:0] entry_first;
-
-  assign entry_data[0] = entry_first;
-
-  always_ff @(posedge clk) begin
-    if (read_data && fill_at == 3'd0) begin
-      entry_first <= capture;
-    end else if (pop) begin
-      entry_first <= entry_data[1];
-    end
-  end
-
-  for (genvar i = 1; i < QUEUE; i++) begin : g_entry
-    // entry registers
-    logic [31:0] entry_word;
+  for (genvar i = 0; i < QUEUE; i++) begin : g_entry
+    // entry register
+    logic [36:0] entry_word;
 
     assign entry_data[i] = entry_word;
 
@@ -174,8 +164,10 @@ module lyssa_packer_fifo (
 
     assign fill = read_data && 3'(i) == fill_at;
 
+    // An entry shifts only when the one above holds a word, so empty
+    // entries take no clock.
     if (i < QUEUE - 1) begin : g_shift
-      assign load = fill || pop;
+      assign load = fill || (give && queued > 3'(i + 1));
     end else begin : g_last
       assign load = fill;
     end
@@ -190,37 +182,85 @@ module lyssa_packer_fifo (
 
     if (i < QUEUE - 1) begin : g_shift_data
       always_ff @(posedge entry_clk) begin
-        entry_word <= fill ? capture : entry_data[i+1];
+        entry_word <= fill ? {tag_data, capture} : entry_data[i+1];
       end
     end else begin : g_last_data
       always_ff @(posedge entry_clk) begin
-        entry_word <= capture;
+        entry_word <= {tag_data, capture};
       end
     end
   end
 
-  // The head is unwritten after reset, and a pop can shift an unwritten
-  // entry into it. Tlast and tkeep leave the block from here, so their bits
-  // have a reset and are never unknown at the ports.
+  // -------------------------------------------------------------------------
+  // Stream head and skid
+  // -------------------------------------------------------------------------
+
+  logic        pop;
+  logic        head_fill;
+  logic        head_load;
+  logic        offered;
+  logic [36:0] offered_word;
+  logic        skid_load;
+  logic        skid_clk;
+  logic [36:0] skid_word;
+  logic [31:0] head_data;
+  logic [4:0]  head_tag;
+
+  assign pop       = head_valid & m_axis_tready;
+  assign offered   = skid_valid | (queued != 3'd0);
+  assign head_fill = ~head_valid & offered;
+  assign head_load = m_axis_tready ? offered : head_fill;
+
+  assign offered_word = skid_valid ? skid_word : entry_data[0];
+
+  // The skid loads every word given to a full head, since its gate cannot
+  // wait for tready. A word given to an empty head goes straight there.
+  assign skid_load = give & head_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < QUEUE; i++) begin
-        entry_tag[i] <= 5'd0;
-      end
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      for (int i = 0; i < QUEUE; i++) begin
-        if (read_data && 3'(i) == fill_at) begin
-          entry_tag[i] <= tag_data;
-        end else if (pop && i < QUEUE - 1) begin
-          entry_tag[i] <= entry_tag[i+1];
-        end
-      end
+      head_valid <= offered | (head_valid & ~m_axis_tready);
+      skid_valid <= offered & head_valid & ~m_axis_tready;
     end
   end
 
-  assign m_axis_tdata = entry_data[0];
-  assign m_axis_tkeep = entry_tag[0][3:0];
-  assign m_axis_tlast = entry_tag[0][4];
+  // skid clock gate
+  lyssa_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_word <= entry_data[0];
+  end
+
+  // The head stays on the free clock: its load carries tready, which would
+  // reach a gate enable too late.
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data <= offered_word[31:0];
+    end
+  end
+
+  // Tlast and tkeep leave the block from here, so their bits have a reset
+  // and are never unknown at the ports.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_tag <= 5'd0;
+    end else if (head_load) begin
+      head_tag <= offered_word[36:32];
+    end
+  end
+
+  assign m_axis_tvalid = head_valid;
+  assign m_axis_tdata  = head_data;
+  assign m_axis_tkeep  = head_tag[3:0];
+  assign m_axis_tlast  = head_tag[4];
 
   // -------------------------------------------------------------------------
   // Status and counter taps
@@ -232,7 +272,7 @@ module lyssa_packer_fifo (
       count_bytes_add   <= 3'd0;
       count_slice_add   <= 1'b0;
     end else begin
-      status_fifo_empty <= (words == 9'd0) & (queued == 3'd0) & ~read_issued & ~read_data;
+      status_fifo_empty <= (words == 9'd0) & (held == 3'd0);
       count_bytes_add   <= pop ? 3'(m_axis_tkeep[0]) + 3'(m_axis_tkeep[1]) + 3'(m_axis_tkeep[2]) + 3'(m_axis_tkeep[3]) : 3'd0;
       count_slice_add   <= pop & m_axis_tlast;
     end
