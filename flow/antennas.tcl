@@ -94,7 +94,10 @@ if {$overflow != 0} {
 # or two edges a track over in about half of the layouts. Where that
 # happens, the cells are cleared out of each overflowed gcell and its
 # neighbours by a placement blockage around them, legalized beside them,
-# and the whole design is routed again, for at most three rounds.
+# and the whole design is routed again, for at most three rounds. The
+# blockage reaches 7 um further each round: with 7 um in every round one
+# layout kept the same gcell a track over through all three, since the
+# cleared box was already empty after the first.
 proc overflow_boxes {report} {
   set boxes {}
   set file [open $report]
@@ -118,7 +121,7 @@ while {$overflow != 0 && $round < 3} {
   set blockages {}
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
-    set margin 7.0
+    set margin [expr {7.0 * $round}]
     lappend blockages [odb::dbBlockage_create $block \
       [expr {round(($x0 - $margin) * $units)}] [expr {round(($y0 - $margin) * $units)}] \
       [expr {round(($x1 + $margin) * $units)}] [expr {round(($y1 + $margin) * $units)}]]

@@ -119,13 +119,20 @@ export LYSSA_TRUNK_REACH    = 1000
 export LYSSA_BANK_GATE      = sky130_fd_sc_hd__sdlclkp_4
 export LYSSA_GATED_BRANCHES = 3
 
-# Taps balanced to the least spread of their mean arrivals, and axil_clk
-# brought to the mean arrival of clk, in steps of one clkbuf_8 at the slow
-# corner
-export LYSSA_BALANCE_BUFFER = sky130_fd_sc_hd__clkbuf_8
-export LYSSA_BALANCE_STEP   = 0.3
-export LYSSA_GATE_MARGIN    = 0.08
-export LYSSA_GATE_PAD_BUFFER = sky130_fd_sc_hd__clkbuf_2
+# Taps balanced together in whole steps to the least spread of their mean
+# arrivals, axil_clk brought to the mean arrival of clk, and gates to their
+# tap's mean, by delay cells of 0.82, 0.43, 0.31 and 0.13 ns at the slow
+# corner with an end buffer ahead of each tap driver, each within the
+# tolerance
+export LYSSA_BALANCE_CELLS     = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2
+export LYSSA_BALANCE_END       = sky130_fd_sc_hd__clkbuf_8
+export LYSSA_BALANCE_STEP      = 0.3
+export LYSSA_BALANCE_TOLERANCE = 0.04
+export LYSSA_GATE_MARGIN       = 0.08
+
+# A gate whose flops come this much after its tap's gates' mean takes drive 8
+# in its branch
+export LYSSA_GATE_LATE         = 0.2
 
 # A clock gate more than this many um from the centre of its flops, and
 # outside their spread, moves to that centre before the tree is built

@@ -155,32 +155,160 @@ proc mean_arrival {pins clock} {
   expr {$sum / $count}
 }
 
-# Buffers ahead of a cell's input, each beside it, until its arrival has
-# grown by the delay asked, within half a step. New nets take the trunk's
-# rule.
-proc pad {inst_name pin_name clock delay x y} {
+# Driver of a net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+}
+
+# A padding cell taken out again, its loads back on its input net
+proc unpad {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set held {}
+  foreach iterm [concat [$output getITerms] [$input getITerms]] {
+    set cell [$iterm getInst]
+    if {[$cell isDoNotTouch]} {
+      lappend held $cell
+      $cell setDoNotTouch 0
+    }
+  }
+  foreach net [list $input $output] {
+    $net setDoNotTouch 0
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  $input setDoNotTouch 1
+  foreach cell $held {
+    if {$cell ne $inst} {
+      $cell setDoNotTouch 1
+    }
+  }
+}
+
+# A gate and the repeaters of its branch at drive 8 at least
+proc upsize_branch {gate} {
+  set db [ord::get_db]
+  set gate_cell $::env(LYSSA_BANK_GATE)
+  if {[[$gate getMaster] getName] ne $gate_cell} {
+    $gate swapMaster [$db findMaster $gate_cell]
+  }
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![is_repeater $master]} continue
+      if {[regexp {^(.*__(clkinv|inv|clkbuf|buf))_(\d+)$} $master -> family kind drive] && $drive < 8} {
+        set bigger [$db findMaster ${family}_8]
+        if {$bigger ne "NULL"} {
+          $inst swapMaster $bigger
+        }
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+}
+
+# Delay cells ahead of a cell's input, beside it, until its arrival has
+# grown by the delay asked, within the tolerance. Each step takes the
+# longest cell of the list that does not pass the delay left, found by
+# measuring and swapping to the next shorter one, and a step that brings
+# the arrival less than the tolerance nearer is taken out. A tap driver takes an end
+# buffer first and the delay cells ahead of that, so that no delay cell
+# drives the tap's large inverter (0.43 ns of slew at the slow corner).
+# Trunk cells and nets are under dont_touch and are freed around each step.
+# New nets take the trunk's rule unless another is given.
+proc pad {inst_name pin_name clock delay x y prefix {end ""} {rule clk_trunk}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set cells $::env(LYSSA_BALANCE_CELLS)
+  set tolerance $::env(LYSSA_BALANCE_TOLERANCE)
   set pin $inst_name/$pin_name
   set start [arrival $pin $clock]
-  set step 0
-  while {[arrival $pin $clock] - $start < $delay - $::env(LYSSA_BALANCE_STEP) / 2 && $step < 12} {
-    # a trunk cell or net under dont_touch takes no buffer
-    set net [get_nets -of_objects [get_pins $pin]]
-    set cells [get_cells -of_objects [get_pins -of_objects $net]]
+  set count 0
+  set names {}
+  set target_pin $pin
+  set masters [lmap cell $cells { $db findMaster $cell }]
+  if {$delay < $tolerance} {
+    return {}
+  }
+  if {$end ne ""} {
+    set masters [linsert $masters 0 [$db findMaster $end]]
+  }
+  while {$count < 12} {
+    set left [expr {$delay - ([arrival $pin $clock] - $start)}]
+    if {$left < $tolerance && $count > 0} break
+    set net [get_nets -of_objects [get_pins $target_pin]]
+    set neighbours [get_cells -of_objects [get_pins -of_objects $net]]
     unset_dont_touch $net
-    unset_dont_touch $cells
-    insert_buffer -buffer_cell $::env(LYSSA_BALANCE_BUFFER) -load_pins [get_pins $pin] \
-      -location [list $x [expr {$y + 6.0 * $step}]] -buffer_name ${inst_name}_pad -net_name ${inst_name}_pad_y
+    unset_dont_touch $neighbours
+    set name ${prefix}_$count
+    set before [arrival $pin $clock]
+    insert_buffer -buffer_cell [[lindex $masters 0] getName] -load_pins [get_pins $target_pin] \
+      -location [list $x [expr {$y + 6.0 * $count}]] -buffer_name $name -net_name ${name}_y
     set_dont_touch $net
-    set_dont_touch $cells
+    set_dont_touch $neighbours
+    # the new cell's name carries a number after the one asked
+    lassign [split $target_pin /] load_name load_pin
+    set inst [driver_of [[[$block findInst $load_name] findITerm $load_pin] getNet]]
+    if {$inst eq "" || ![string match ${name}* [$inst getName]]} {
+      error "cts_repair: no buffer $name ahead of $target_pin"
+    }
+    set name [$inst getName]
     estimate_parasitics -placement
-    incr step
+    set first [expr {$end ne "" && $count == 0}]
+    if {!$first} {
+      # swap to shorter cells while the step would pass the delay left
+      foreach master [lrange $masters 1 end] {
+        if {[arrival $pin $clock] - $before <= $left + $tolerance} break
+        $inst swapMaster $master
+        estimate_parasitics -placement
+      }
+    }
+    # a step that brings the arrival less than the tolerance nearer is
+    # taken out
+    set now [arrival $pin $clock]
+    if {abs($delay - ($now - $start)) > abs($delay - ($before - $start)) - $tolerance} {
+      unpad $name
+      estimate_parasitics -placement
+      break
+    }
+    lappend names $name
+    incr count
+    if {$first} {
+      set target_pin $name/A
+      set masters [lrange $masters 1 end]
+    }
+    if {[arrival $pin $clock] - $start > $delay - $tolerance} break
   }
-  foreach net [get_nets -quiet ${inst_name}_pad_y*] {
-    assign_ndr -ndr clk_trunk -net [get_name $net]
-    set_dont_touch $net
+  foreach name $names {
+    set net [[[$block findInst $name] findITerm X] getNet]
+    if {$rule ne ""} {
+      assign_ndr -ndr $rule -net [$net getName]
+    }
+    set_dont_touch [get_nets [$net getName]]
+    set_dont_touch [get_cells $name]
   }
-  set_dont_touch [get_cells -quiet ${inst_name}_pad*]
-  puts [format "cts_repair: %s later by %.3f ns with %d buffers" $inst_name [expr {[arrival $pin $clock] - $start}] $step]
+  set used [lmap name $names { [[$block findInst $name] getMaster] getName }]
+  puts [format "cts_repair: %s later by %.3f ns of %.3f with %d cells: %s" $inst_name \
+    [expr {[arrival $pin $clock] - $start}] $delay $count [lmap cell $used { regsub {^sky130_fd_sc_hd__} $cell {} }]]
+  return $names
 }
 
 # Gates before taps. Behind one gated tap, a gate with few flops comes out
@@ -208,27 +336,38 @@ foreach tap $lyssa_taps {
     dict set gate_means $gate [expr {[tcl::mathop::+ {*}[lmap pin $pins { arrival $pin clk }]] / [llength $pins]}]
   }
   set target [expr {[tcl::mathop::+ {*}[dict values $gate_means]] / [dict size $gate_means]}]
+
+  # A gate whose flops lie apart gets a deep tree of small cells: at 12.0 ns
+  # placement drew one window entry's valid flop 450 um from its seven state
+  # flops, and the four levels of inverters behind its gate, one of them a
+  # clkinv_2, landed those flops 0.4 ns after the rest of the tree. Such a
+  # gate and its branch's cells under drive 8 take drive 8.
+  dict for {gate mean} $gate_means {
+    if {$mean - $target <= $::env(LYSSA_GATE_LATE)} continue
+    set name [$gate getName]
+    upsize_branch $gate
+    estimate_parasitics -placement
+    set pins [lrange [flop_pins [[$gate findITerm GCLK] getNet]] 0 15]
+    set after [expr {[tcl::mathop::+ {*}[lmap pin $pins { arrival $pin clk }]] / [llength $pins]}]
+    dict set gate_means $gate $after
+    puts [format "cts_repair: %s flops from %.3f to %.3f ns against %.3f, branch at drive 8" $name $mean $after $target]
+  }
   dict for {gate mean} $gate_means {
     if {$target - $mean <= $gate_margin} continue
     set name [$gate getName]
-    set start [arrival $name/CLK clk]
     lassign [box_centre [$gate getBBox]] x y
-    set count 0
-    while {[arrival $name/CLK clk] - $start < $target - $mean - $gate_margin / 2 && $count < 4} {
-      insert_buffer -buffer_cell $::env(LYSSA_GATE_PAD_BUFFER) -load_pins [get_pins $name/CLK] \
-        -location [list $x [expr {$y + 3.0 * $count}]] -buffer_name gate_pad_$gate_pads -net_name gate_pad_${gate_pads}_y
-      estimate_parasitics -placement
-      incr count
-      incr gate_pads
-    }
+    set added [pad $name CLK clk [expr {$target - $mean - $gate_margin / 2}] $x $y gate_pad_$gate_pads "" ""]
+    incr gate_pads [llength $added]
   }
   puts [format "cts_repair: %s gates' flops at %.3f ns mean, %d gates" $tap $target [dict size $gate_means]]
 }
 puts "cts_repair: $gate_pads buffers ahead of clock gates"
 
-# Taps first. Each tap can take whole balance buffers only, so the counts
-# are chosen together to give the least spread of the taps' mean arrivals,
-# with the fewest buffers among equal spreads. Bringing each tap within half
+# Taps next. The taps' delays are chosen together in whole steps, to give
+# the least spread of the taps' mean arrivals with the fewest steps among
+# equal spreads, and each tap's delay is then built from delay cells: a
+# step of 0.3 ns took one clkbuf_8 in release 1.1 (154 of them), and now
+# 1.28 ns takes an end buffer and two delay cells. Bringing each tap within half
 # a step of the latest one alone could make a padded tap the new latest: at
 # a placement density of 0.40 it padded two taps and left 0.726 ns of skew
 # on the routed layout; the joint choice pads three and leaves 0.519.
@@ -275,22 +414,20 @@ puts [format "cts_repair: tap spread %.3f ns unpadded, %.3f ns planned with step
   [spread [dict values $means]] \
   [spread [lmap mean [dict values $means] n $steps { expr {$mean + $n * $step} }]] $steps]
 
-# The buffers stand by the stage that feeds the tap, not by the tap: the
+# The cells stand by the stage that feeds the tap, not by the tap: the
 # gated tap lies amid the window's crowded logic, where a buffer beside it
 # drew 97 um of its trunk net down onto met1.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-}
-
+set balance_cells 0
 foreach tap [dict keys $means] n $steps {
   if {$n == 0} continue
   set driver [driver_of [$block findNet $tap]]
   set feed [driver_of [[$driver findITerm A] getNet]]
   lassign [box_centre [$feed getBBox]] x y
-  pad [$driver getName] A clk [expr {$n * $step}] $x [expr {$y + 6.0}]
+  set added [pad [$driver getName] A clk [expr {$n * $step}] $x [expr {$y + 6.0}] \
+    [$driver getName]_pad $::env(LYSSA_BALANCE_END)]
+  incr balance_cells [llength $added]
 }
+puts "cts_repair: $balance_cells cells ahead of the taps"
 
 # The mean of clk over its flops, with the taps as padded
 set sum 0.0
@@ -304,15 +441,16 @@ foreach tap [dict keys $means] {
 set clk_mean [expr {$sum / $total}]
 
 # Then axil_clk, whose 183 flops it reaches far sooner, to the mean of clk,
-# with buffers ahead of its tap by the stage that feeds it.
+# with delay cells ahead of its tap by the stage that feeds it.
 set register_net [[$block findBTerm axil_clk] getNet]
 set register_mean [mean_arrival [flop_pins $register_net] axil_clk]
 puts [format "cts_repair: axil_clk mean arrival %.3f ns, clk %.3f ns" $register_mean $clk_mean]
-if {$clk_mean - $register_mean > $step / 2} {
+if {$clk_mean - $register_mean > $::env(LYSSA_BALANCE_TOLERANCE)} {
   set driver [driver_of [$block findNet $lyssa_register_tap]]
   set feed [driver_of [[$driver findITerm A] getNet]]
   lassign [box_centre [$feed getBBox]] x y
-  pad [$driver getName] A axil_clk [expr {$clk_mean - $register_mean}] $x [expr {$y + 6.0}]
+  pad [$driver getName] A axil_clk [expr {$clk_mean - $register_mean}] $x [expr {$y + 6.0}] \
+    [$driver getName]_pad $::env(LYSSA_BALANCE_END)
 }
 
 # ===========================================================================
