@@ -515,8 +515,10 @@ eco-signoff:
 	signoff run signoff/$(TOP)_83mhz_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-# Every step in order from the routed base; the first failure stops it.
+# Every step in order from the routed base, which a clean clone builds
+# first; the first failure stops it.
 eco:
+	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco-layout
 	$(MAKE) --no-print-directory eco-equivalence
