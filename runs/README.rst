@@ -27,6 +27,7 @@ Run   Stage reached   WNS     TNS    Hold   Overflow   DRC       Area (um2)
 012   ECO, spare base n/a     n/a    n/a    n/a        0         n/a
 013   sign-off        +0.745  0      +0.107 0          0         2,537,327
 014   sign-off        +0.557  0      +0.127 0          0         2,546,931
+015   slack, power    +0.161  0      +0.115 0          n/a       n/a
 ===== =============== ======= ====== ====== ========== ========= ============
 
 Area is the instances' area (cells and macros) in run 001, and cell area after
@@ -56,4 +57,7 @@ the first whole sign-off run of the gated layout, which failed the electrical
 check on twelve SRAM data inputs before the slew repair after the diodes.
 Run 014 is the release run of release 1.1: ``make signoff``, ``make eco`` and
 ``.ci/run`` from clean clones.
+Run 015 builds the first layouts of the 83 MHz grade; its slack is that of
+the sign-off command's slack check at 12.0 ns, and the whole sign-off was not
+run.
 
