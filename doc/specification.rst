@@ -167,7 +167,7 @@ u_packer        bytes        96-bit accumulator, two bytes a cycle, start code
 u_packer        prevention   emulation-prevention bytes
 u_packer        words        32-bit words
 u_packer        FIFO         256 words in u_out_fifo (lyssa_sram_32x256)
-u_packer        output       five-entry queue whose head drives the stream
+u_packer        output       three-entry queue, head and skid registers
 =============== ============ ==================================================
 
 2.4.1 Context engine to coder
@@ -269,10 +269,16 @@ The FIFO is written on port 0 and read on port 1 of u_out_fifo. A word is read
 only when it was written in an earlier cycle, so one address is never read and
 written in one cycle. The address and tkeep of each packet's last word wait in
 a queue of four marks beside the SRAM, and writes stall while the FIFO holds
-256 words or four marks. A read is issued only while the five-entry output
-queue has room for it and for every read in flight, so ``m_axis_tready``
-reaches no SRAM pin. The queue's head is a register that drives
-``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tkeep`` and ``m_axis_tlast``.
+256 words or four marks. Words leave through a three-entry queue and a head
+register, which drives ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tkeep``
+and ``m_axis_tlast``, with a skid register beside the head that holds one word
+while the head is stalled. The queue gives its first word whenever the skid is
+empty, so the queue's shift, fill and clock gates take only registered state,
+and ``m_axis_tready`` reaches only the head's load and select, the valid flops
+of head and skid and the transfer counters. A read is issued only while the
+queue, skid, head and reads in flight hold fewer than five words, so a word
+read always has a place and ``m_axis_tready`` reaches no SRAM pin. With
+``m_axis_tready`` held high the stream carries one word a cycle.
 
 2.4.5 Stalls
 ^^^^^^^^^^^^
@@ -1967,7 +1973,7 @@ Plusargs                               Case      Coverage
 ====================================== ========= ==============================================
 
 In the stream and random runs the sink stops when 262 words of a packet are
-still to come, as many as the FIFO (256), the output queue (5) and the word
+still to come, as many as the FIFO (256), the output queue, skid and head (5) and the word
 stage (1) hold, so that the block is full as the packet ends. It resumes after
 2,000 cycles with no syntax word taken. The last packet, and packets of 262
 words or fewer, are not stopped.
