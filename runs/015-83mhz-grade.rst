@@ -67,9 +67,34 @@ The survivors are mutant 29 (a constant bit of the cleared ``cur_mvd``) and
 mutant 108 (``line_rd_en`` without reset), the two of release 1.1. The unit
 bench of the output FIFO passes 14 of 14 runs on the new RTL.
 
-3 Not run
+3 Sign-off at 75 MHz
+====================
+
+``make signoff`` with ``SIGNOFF_ARGS=--record`` on 8 threads and an empty
+HOME, in a clean clone of commit 1fd14d5, rebuilt layout C and gave SIGNOFF
+PASS for ``signoff/lyssa_cabac.toml`` (29 passed; frozen, rebuilt, levels,
+faults and record not applicable), with the figures in the following table.
+Its rows in ``runs/signoff.csv`` replace those of run 014.
+
+=============================== ============ ============
+Figure                          run 014      run 015
+=============================== ============ ============
+setup slack, ss, ns             +0.557       +0.734
+hold slack, ns                  +0.127       +0.115
+power, mW                       95.96        95.21
+logic power, mW                 35.89        35.14
+clock latency, sign-off, ns     not listed   3.150
+clock skew, sign-off, ns        0.674        0.734
+clock slew, typical, ps         113.6        124.7
+placed cells                    51,201       51,620
+cell area, um2                  620,805      619,029
+IR drop                         0.13%        0.13%
+=============================== ============ ============
+
+4 Not run
 =========
 
-The whole sign-off runs of both grades, the project's own checks other than
-the clock report, the hand-off views, the ECO and a clean-clone ``make
-signoff`` were not run on layout C.
+The run of ``signoff/lyssa_cabac_83mhz.toml`` in the same ``make signoff``
+and the own checks after it were cut off, so the 83 MHz grade has no whole
+sign-off run yet. The hand-off views of both grades and ``make eco`` were not
+run on layout C.
