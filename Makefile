@@ -234,54 +234,86 @@ decap-report:
 # Hand-off views
 # ===========================================================================
 
-# GDS, scan-inserted netlist, abstract LEF, parasitics, pin order, the SDC of
-# each mode with its port budgets resolved, and a timing model for each mode
-# and corner. The models are written from a copy of the SDC without the
-# driving cells, which the model would otherwise count into every arc.
-HANDOFF     := $(BUILD)/handoff
-HANDOFF_SDC := $(HANDOFF)/work/$(TOP)_MODE_undriven.sdc
-VIEW_ENV    := LYSSA_DEF=$(abspath $(FINAL_DEF)) LYSSA_VIEWS=$(abspath $(VIEWS)) LYSSA_HANDOFF=$(abspath $(HANDOFF))
+# A folder of views for each grade. The layout views are written once,
+# with the parasitics of each corner from the kit's max and min rules, and
+# copied into each grade's folder beside the SDC of each mode with its port
+# budgets resolved and a timing model for each mode and corner.
+HANDOFF        := $(BUILD)/handoff
+LAYOUT_GRADE   := 83mhz
+HANDOFF_WORK   := $(HANDOFF)/work
+HANDOFF_LAYOUT := $(HANDOFF_WORK)/layout
+LAYOUT_VIEWS   := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_pins.csv $(TOP)_max.spef $(TOP)_min.spef
+VIEW_ENV       := LYSSA_DEF=$(abspath $(FINAL_DEF)) LYSSA_VIEWS=$(abspath $(VIEWS))
 
-.PHONY: handoff
+.PHONY: handoff handoff-layout
 handoff: gds
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/work
-	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
-	$(VIEW_ENV) LYSSA_PART=layout $(layout_views) > $(HANDOFF)/work/layout.log 2>&1
-	$(VIEW_ENV) LYSSA_PART=constraints LYSSA_MODE=func LYSSA_SDC=$(FUNC_SDC) $(layout_views) \
-	  > $(HANDOFF)/work/func.log 2>&1
-	$(VIEW_ENV) LYSSA_PART=constraints LYSSA_MODE=shift LYSSA_SDC=$(SHIFT_SDC) $(layout_views) \
-	  > $(HANDOFF)/work/shift.log 2>&1
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(subst MODE,func,$(HANDOFF_SDC))
-	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(subst MODE,shift,$(HANDOFF_SDC))
+	$(MAKE) --no-print-directory handoff-layout
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory handoff-grade-$$grade || exit 1; \
+	done
+
+# The parasitics are extracted by the open tool, as for the other timing
+# checks. The router's own extractor puts 8% more capacitance on the wires
+# than the sign-off extraction with the same max rules, and 4% with the min
+# rules.
+handoff-layout:
+	mkdir -p $(HANDOFF_LAYOUT)
+	cp $(FINAL_GDS) $(HANDOFF_LAYOUT)/$(TOP).gds
+	$(VIEW_ENV) LYSSA_HANDOFF=$(abspath $(HANDOFF_LAYOUT)) LYSSA_PART=layout $(layout_views) \
+	  > $(HANDOFF_WORK)/layout.log 2>&1
+	$(VIEW_ENV) LYSSA_HANDOFF=$(abspath $(HANDOFF_LAYOUT)) LYSSA_PART=parasitics \
+	  $(OPEN_TOOL) scripts/handoff_views.tcl > $(HANDOFF_WORK)/parasitics.log 2>&1
+
+# The models are written from a flattened copy of each SDC without the
+# driving cells, which the model would otherwise count into every arc. The
+# mission-mode driving cells stand in the common body, so the copy is
+# flattened first.
+handoff-grade-%:
+	test -n "$(FUNC_SDC_$*)"
+	rm -rf $(HANDOFF)/$* $(HANDOFF_WORK)/$*
+	mkdir -p $(HANDOFF)/$* $(HANDOFF_WORK)/$*
+	cp $(addprefix $(HANDOFF_LAYOUT)/,$(LAYOUT_VIEWS)) $(HANDOFF)/$*/
+	$(VIEW_ENV) LYSSA_HANDOFF=$(abspath $(HANDOFF)/$*) LYSSA_PART=constraints LYSSA_MODE=func \
+	  LYSSA_SDC=$(FUNC_SDC_$*) $(layout_views) > $(HANDOFF_WORK)/$*/func.log 2>&1
+	$(VIEW_ENV) LYSSA_HANDOFF=$(abspath $(HANDOFF)/$*) LYSSA_PART=constraints LYSSA_MODE=shift \
+	  LYSSA_SDC=$(SHIFT_SDC) $(layout_views) > $(HANDOFF_WORK)/$*/shift.log 2>&1
+	python3 scripts/sdc_flat.py $(FUNC_SDC_$*) $(HANDOFF_WORK)/$*/func_flat.sdc
+	python3 scripts/sdc_flat.py $(SHIFT_SDC) $(HANDOFF_WORK)/$*/shift_flat.sdc
 	for mode in func shift; do \
+	  grep -vE '^\s*set_driving_cell' $(HANDOFF_WORK)/$*/$${mode}_flat.sdc \
+	    > $(HANDOFF_WORK)/$*/$${mode}_undriven.sdc || exit 1; \
 	  for corner in slow fast; do \
-	    $(VIEW_ENV) LYSSA_PART=model LYSSA_MODE=$$mode LYSSA_CORNER=$$corner \
-	      LYSSA_SDC=$(subst MODE,$${mode},$(HANDOFF_SDC)) $(layout_views) \
-	      > $(HANDOFF)/work/model_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    $(VIEW_ENV) LYSSA_HANDOFF=$(abspath $(HANDOFF)/$*) LYSSA_PART=model LYSSA_MODE=$$mode LYSSA_CORNER=$$corner \
+	      LYSSA_SDC=$(HANDOFF_WORK)/$*/$${mode}_undriven.sdc $(layout_views) \
+	      > $(HANDOFF_WORK)/$*/model_$${mode}_$$corner.log 2>&1 || exit 1; \
 	  done; \
 	done
-	cd $(HANDOFF) && ls -l $(TOP)* && md5sum $(TOP)* > MD5SUMS
+	cd $(HANDOFF)/$* && ls -l $(TOP)* && md5sum $(TOP)* > MD5SUMS
 
-# The views read back in fresh sessions, as a chip team reads them: pins of
-# LEF, pin order and GDS, the LEF and timing model in a one-instance top
-# against the routed netlist at each corner, and the netlist's own slack.
-# HANDOFF_IN names another copy of the views, and the report goes to its
-# folder check/.
+# Each grade's views read back in fresh sessions, as a chip team reads them:
+# pins of LEF, pin order and GDS, the grade's clock periods, the parasitics
+# of both corners, the LEF and timing model in a one-instance top against
+# the routed netlist at each corner, and the netlist's own slack with each
+# corner's parasitics. HANDOFF_IN names another copy of the grade folders,
+# and each grade's report goes to check/GRADE beside them. The spoilt copies
+# are made of the grade to which the layout is built.
 HANDOFF_IN       ?= $(HANDOFF)
 HANDOFF_REPORT   ?= $(HANDOFF_IN)/check
 HANDOFF_NEGATIVE ?= build/handoff_negative
 CHECK_ENV        := TIMER="$(OPEN_TOOL)" PYTHON_EXE="$(or $(PYTHON_EXE),python3)"
+CHECK_GRADES      = $(foreach grade,$(GRADES),$(grade)=$(FUNC_SDC_$(grade)))
 
 .PHONY: handoff-check handoff-check-negative
 handoff-check:
-	$(CHECK_ENV) python3 scripts/handoff_check.py $(HANDOFF_IN) $(HANDOFF_REPORT)
+	$(CHECK_ENV) python3 scripts/handoff_check.py $(HANDOFF_IN) $(HANDOFF_REPORT) $(CHECK_GRADES)
 
-# Two spoilt copies of the views, one with a LEF pin moved and one with an
-# arc taken out of the slow model, each of which the check must fail.
+# Spoilt copies of one grade's views, each of which the check must fail: a
+# LEF pin moved, an arc taken out of the slow model, the min SPEF missing,
+# and the two SPEFs swapped.
 handoff-check-negative:
 	$(CHECK_ENV) python3 scripts/handoff_check.py --negative $(HANDOFF_IN) $(HANDOFF_NEGATIVE) \
-	  2>&1 | tee $(HANDOFF_NEGATIVE).log
+	  $(LAYOUT_GRADE)=$(FUNC_SDC_$(LAYOUT_GRADE)) 2>&1 | tee $(HANDOFF_NEGATIVE).log
 
 # The README's picture of the routed layout, cells colored by unit; the
 # picture is committed, and this target writes it again.
@@ -328,7 +360,7 @@ equivalence-placed: $(GLOBAL_NETLIST) $(NETLIST)
 # The routed, scan-inserted netlist that the hand-off target writes, with
 # its tree, balance, hold and repair buffers and diodes, proved against the
 # RTL with scan held off. ROUTED_NETLIST names another copy to prove.
-ROUTED_NETLIST ?= $(HANDOFF)/$(TOP).v
+ROUTED_NETLIST ?= $(HANDOFF)/$(LAYOUT_GRADE)/$(TOP).v
 
 .PHONY: equivalence-routed
 equivalence-routed: $(NETLIST)

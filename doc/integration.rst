@@ -196,10 +196,17 @@ Mutant survivors            three (specification, section 11.9), one of them, a 
 9 Hand-off views
 ================
 
-``make handoff`` rebuilds the routed block if needed and writes its views to
-``build/flow/handoff/``, with an MD5 list, and ``make handoff-check`` reads
-them back as a chip team would. The views and how each was checked are
-listed in the following table.
+``make handoff`` rebuilds the routed block if needed and writes a folder of
+views for each speed grade, ``build/flow/handoff/75mhz/`` and
+``build/flow/handoff/83mhz/``, each with its own MD5 list. Both grades are the
+same layout, built to the 83 MHz grade, so the GDS, LEF, netlist, pin order
+and both SPEF files are written once and copied into each folder. ``make
+handoff-check`` reads both folders back as a chip team would and fails if
+either grade fails. It writes the report of each grade to
+``build/flow/handoff/check/75mhz/`` and ``build/flow/handoff/check/83mhz/``,
+and the slack of both grades to ``build/flow/handoff/check/summary.txt``. The
+files of a grade's folder and how each was checked are listed in the
+following table.
 
 ============================ ================================================ =================================
 File                         Contents                                         Checked by
@@ -210,23 +217,47 @@ lyssa_cabac.lef              abstract, with every used layer blocked over the pi
                              die, signal pins on met2 and met3 and the supply and the GDS; placed in a
                              pins on met5                                     one-instance top
 lyssa_cabac.v                scan-inserted netlist, without fill, decap and   proved equal to the RTL with scan
-                             tap cells                                        held off; timed with its SPEF
-lyssa_cabac.spef             parasitics extracted with the platform's rules   timed with the netlist
-lyssa_cabac_slow.lib         timing model of mode func at ss, 1.60 V, 100 C   port paths against the flat netlist
-lyssa_cabac_fast.lib         timing model of mode func at ff, 1.95 V, -40 C   port paths against the flat netlist
-lyssa_cabac_shift_slow.lib   timing model of mode shift at ss                 port paths against the flat netlist
-lyssa_cabac_shift_fast.lib   timing model of mode shift at ff                 port paths against the flat netlist
-lyssa_cabac_func.sdc         mission-mode constraints, port budgets resolved  used by the checks above
+                             tap cells                                        held off; timed with each SPEF
+lyssa_cabac_max.spef         parasitics of the slow corner, extracted with    timed with the netlist at ss;
+                             the kit's max rules                              more capacitance than the min file
+lyssa_cabac_min.spef         parasitics of the fast corner, extracted with    timed with the netlist at ff
+                             the kit's min rules
+lyssa_cabac_slow.lib         timing model of mode func at ss, 1.60 V, 100 C,  port paths against the flat netlist
+                             from the max SPEF
+lyssa_cabac_fast.lib         timing model of mode func at ff, 1.95 V, -40 C,  port paths against the flat netlist
+                             from the min SPEF
+lyssa_cabac_shift_slow.lib   timing model of mode shift at ss, max SPEF       port paths against the flat netlist
+lyssa_cabac_shift_fast.lib   timing model of mode shift at ff, min SPEF       port paths against the flat netlist
+lyssa_cabac_func.sdc         the grade's mission-mode constraints, port       clock periods against the grade's
+                             budgets resolved                                 SDC; used by the checks above
 lyssa_cabac_shift.sdc        shift-mode constraints, port budgets resolved    used by the checks above
 lyssa_cabac_pins.csv         pin order: pin, direction, edge, layer, centre   against the LEF and the GDS
+MD5SUMS                      MD5 sum of each file above                       against every file
 ============================ ================================================ =================================
 
+The two folders differ in their mission-mode constraints alone, as the
+following table shows. The shift-mode constraints are the same at both
+grades, and each folder still holds its own copy.
+
+============================ ============================ ============================
+File                         75mhz                        83mhz
+============================ ============================ ============================
+lyssa_cabac_func.sdc         ``clk`` 13.333 ns,           ``clk`` 12.0 ns,
+                             ``axil_clk`` 26.666 ns       ``axil_clk`` 24.0 ns
+timing models                written from the 75 MHz SDC  written from the 83 MHz SDC
+all other files              the same file                the same file
+============================ ============================ ============================
+
+The clock periods do not enter a model's arcs. On the 1.2 layout the models
+of the two grades differ by at most 0.01 ps, on three values of the
+``axil_clk`` pin, and a chip team times a model against its own clocks.
+
 Each timing model is written from its mode's constraints in a session with
-only its corner loaded and without the SDC's driving cells, which the model
-would otherwise count into every arc. The shift models differ from the
-mission-mode ones where case analysis turns off the register reset's paths,
-which made the AXI4-Lite readies up to 0.97 ns pessimistic in mode shift at
-the slow corner when the mission-mode model stood in.
+only its corner and that corner's SPEF loaded, and without the SDC's driving
+cells, which the model would otherwise count into every arc. The shift models
+differ from the mission-mode ones where case analysis turns off the register
+reset's paths, which made the AXI4-Lite readies up to 0.97 ns pessimistic in
+mode shift at the slow corner when the mission-mode model stood in.
 
 The models' setup and hold arcs hold the block's derates: the late cell
 derate of 1.113 (5% OCV and 6% aging), 1.166 on the SRAMs and the early
@@ -239,42 +270,70 @@ the delay arcs of a model. Left without it, the outputs come out up to
 496 ps optimistic at the slow corner.
 
 The port budgets of the SDCs count from the mean clock arrival at the block's
-port registers, which the constraints name with ``-reference_pin``. These
-SDCs serve the netlist with its SPEF. A top that holds a timing model has no
-such pins, and the chip's own constraints time the ports there. The hand-off
-check replaces each reference by that register's clock arrival, taken from the
-netlist, to time the model under the block's budgets. The reset pins' bound
-of 5.0 ns to their synchronizers ignores clock latency, which a model's arc
-cannot hold, so the chip treats ``rst_n`` and ``axil_rst_n`` as asynchronous
-inputs and the bound is met inside the block.
+port registers, which the constraints name with ``-reference_pin``. The
+register is picked as the SDC is read, so the resolved SDCs are written with
+the slow corner's parasitics loaded. These SDCs serve the netlist with its
+SPEF files. A top that holds a timing model has no such pins, and the chip's
+own constraints time the ports there. The hand-off check replaces each
+reference by that register's clock arrival, taken from the netlist, to time
+the model under the block's budgets. The reset pins' bound of 5.0 ns to their
+synchronizers ignores clock latency, which a model's arc cannot hold, so the
+chip treats ``rst_n`` and ``axil_rst_n`` as asynchronous inputs and the bound
+is met inside the block.
 
-The SPEF is extracted once, with the platform's rules, and serves both
-corners; the sign-off command extracts its own parasitics for each corner.
+Each corner has its own SPEF, extracted by OpenROAD with the kit's OpenRCX
+rules, max for the slow corner and min for the fast one, as the sign-off
+command extracts its own. The router's own extractor is not used for them,
+since it put 8% more capacitance on the wires than OpenROAD with the same
+max rules. The check reads each corner's own file, fails a folder that lacks
+either, and fails a pair whose max file does not hold more capacitance than
+its min file.
 
-The results of ``make handoff-check`` on the release views are given in the
-following table.
+The results of ``make handoff-check`` on the 1.2 layout are given in the
+following table. Both grades gave the same results except for the slack.
 
 ============== ======================================================================
 Item           Result
 ============== ======================================================================
-views          11 of 11 present, all matching the MD5 list
+views          12 of 12 present in each grade, all matching the MD5 list; the six
+               layout files alike in both grades
+grade          ``clk`` and ``axil_clk`` periods as in the grade's SDC
+spef           51,537 nets in each file, 737.1 pF with the max rules and 601.4 pF
+               with the min rules
 pins           243 pins alike in LEF, pin order and GDS within 5 nm; LEF size equals
                the GDS boundary, 2,925.14 x 1,958.40 um
 top            block placed from LEF and model in a one-instance top, 241 of 241
                signal pins reachable, at each corner
-ports, slow    900 port slacks of both modes compared, model within 16 ps of the
-               netlist (tolerance 50 ps); worst port setup +1.042 ns, hold +0.494 ns;
-               the 4 reset bounds listed, not compared
-ports, fast    900 compared, within 15 ps; worst port setup +4.533 ns, hold +0.082 ns
-netlist slack  with the hand-off SPEF, func setup +0.580 ns and hold +0.453 ns at ss,
-               hold +0.082 ns at ff; shift setup +1.396 ns at ss
+ports, slow    900 port slacks of both modes compared, model within 43 ps of the
+               netlist (tolerance 50 ps); the 4 reset bounds listed, not compared
+ports, fast    900 compared, within 18 ps
 ============== ======================================================================
 
-The netlist's slack with the hand-off SPEF is 0.142 ns below the sign-off
-command's +0.722 ns for func setup at ss, because the two extract the wires
-with different rules; it is above it for hold at ff (+0.082 against
-+0.067 ns). The check fails on a LEF with one pin moved by 0.46 um and on a
-slow model with one setup arc removed (run 010).
+The netlist's worst slack with each corner's SPEF is compared with the
+sign-off command's slack step on the same layout in the following table. The
+two agree within 15 ps at the slow corner and within 2 ps for hold at the fast
+corner, since both extract with the kit's rules. Setup at the fast corner
+differs by up to 46 ps and has more than 3 ns of margin.
+
+======= ====== ===== ====== ============== ============== ================ ================
+Grade   Corner SPEF  Mode   Setup (ns)     Hold (ns)      Sign-off setup   Sign-off hold
+======= ====== ===== ====== ============== ============== ================ ================
+75mhz   ss     max   func   +0.637         +0.224         +0.622           +0.223
+75mhz   ss     max   shift  +0.637         +0.224         +0.622           +0.223
+75mhz   ff     min   func   +3.421         +0.007         +3.375           +0.008
+75mhz   ff     min   shift  +3.421         +0.007         +3.375           +0.008
+83mhz   ss     max   func   +0.238         +0.224         +0.241           +0.223
+83mhz   ss     max   shift  +0.637         +0.224         +0.622           +0.223
+83mhz   ff     min   func   +3.421         +0.007         +3.375           +0.008
+83mhz   ff     min   shift  +3.421         +0.007         +3.375           +0.008
+======= ====== ===== ====== ============== ============== ================ ================
+
+The worst setup path at ss runs from ``rst_n`` to its synchronizer at 75 MHz
+and in mode shift, and from ``m_axis_tready`` into the output FIFO at 83 MHz.
+``make handoff-check-negative`` makes four spoilt copies of the 83 MHz folder,
+and the check fails each of them for its fault: a LEF with one pin moved by
+0.46 um, a slow model with one setup arc removed, a folder without the min
+SPEF, and a folder with the max and min SPEF files swapped.
 
 10 Spare cells, decap and ECO
 =============================

@@ -3,10 +3,11 @@
 # ---------------------------------------------------------------------------
 #
 # openroad -exit scripts/clock_report.tcl, with LYSSA_DEF (a layout with a
-# clock tree), LYSSA_SDC, LYSSA_SPEF (parasitics written there) and
-# LYSSA_VIEWS in the environment. Wires are extracted from a routed layout
-# and estimated from a placed one (LYSSA_PARASITICS=placement). Exits 1
-# beyond the limits, or when a clock reaches no sink.
+# clock tree), LYSSA_SDC, LYSSA_SPEF (the slow corner's parasitics written
+# beside it as NAME_max.spef) and LYSSA_VIEWS in the environment. Wires are
+# extracted from a routed layout and estimated from a placed one
+# (LYSSA_PARASITICS=placement). Exits 1 beyond the limits, or when a clock
+# reaches no sink.
 
 source [file join [file dirname [info script]] load_layout.tcl]
 
@@ -29,7 +30,7 @@ if {[info exists ::env(LYSSA_PARASITICS)] && $::env(LYSSA_PARASITICS) eq "placem
   estimate_parasitics -placement
 } else {
   source [file join [file dirname [info script]] extract_layout.tcl]
-  extract_layout $::env(LYSSA_SPEF)
+  extract_layout $::env(LYSSA_SPEF) {slow}
 }
 
 # ===========================================================================

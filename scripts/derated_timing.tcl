@@ -4,8 +4,10 @@
 #
 # openroad -exit scripts/derated_timing.tcl, with LYSSA_DEF (the routed
 # layout), LYSSA_MODE and LYSSA_SDC (one mode's constraints), LYSSA_SPEF
-# (parasitics written there) and LYSSA_VIEWS in the environment. Wires are
-# extracted afresh.
+# (each corner's parasitics written beside it as NAME_max.spef and
+# NAME_min.spef) and LYSSA_VIEWS in the environment. Wires are extracted
+# afresh, with the kit's max rules for the slow corner and its min rules for
+# the fast one.
 #
 # Setup is timed with the SDC's derates, whose late cell derate is the
 # product of 5% OCV and 6% aging (1.113). Hold is timed with the early
@@ -18,13 +20,14 @@ source [file join [file dirname [info script]] load_layout.tcl]
 set mode $::env(LYSSA_MODE)
 set hold_clock_derate [expr {1.05 * 1.03}]
 
+# The SDC picks the register that its port budgets count from by the clock
+# arrivals as it is read, so the wires are extracted first.
 load_layout $::env(LYSSA_DEF)
+source [file join [file dirname [info script]] extract_layout.tcl]
+extract_layout $::env(LYSSA_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(LYSSA_SDC)
 set_propagated_clock [all_clocks]
-
-source [file join [file dirname [info script]] extract_layout.tcl]
-extract_layout $::env(LYSSA_SPEF)
 
 # Worst slack and total negative slack over all path groups.
 proc slacks {scene delay} {

@@ -5,9 +5,11 @@
 # openroad -exit scripts/handoff_check.tcl, one part and corner a session,
 # with LYSSA_HANDOFF (the views), LYSSA_CHECK (report folder), LYSSA_VIEWS,
 # LYSSA_PART (flat or model) and LYSSA_CORNER in the environment. The flat
-# part of a corner runs before its model part.
+# part of a corner runs before its model part, and reads that corner's own
+# SPEF.
 
 source [file join [file dirname [info script]] load_layout.tcl]
+source [file join [file dirname [info script]] extract_layout.tcl]
 
 set top      lyssa_cabac
 set in       $::env(LYSSA_HANDOFF)
@@ -175,7 +177,9 @@ if {$part eq "flat"} {
   foreach mode $modes {
     quiet_read "SDC $mode" {read_sdc -mode $mode $in/${top}_$mode.sdc}
   }
-  read_spef -name parasitics $in/$top.spef
+  set spef [corner_spef $in/$top.spef $corner]
+  set rules [dict get $lyssa_corner_rules $corner]
+  read_spef -name parasitics $spef
   set libraries [lmap library [get_libs *] {get_name $library}]
   foreach mode $modes {
     define_scene $mode -mode $mode -liberty $libraries -spef parasitics
@@ -183,8 +187,9 @@ if {$part eq "flat"} {
 
   # parasitics
   # Unused outputs, such as tie cells, adder carries and SRAM data bits,
-  # drive no net and are listed as unannotated. Only a driver whose net has
-  # loads fails.
+  # drive no net and are listed as unannotated, and so are the unread input
+  # ports. Only a driver whose net has loads fails. A port's net is found by
+  # the port's name, since the timer takes no port for -of_objects.
   utl::redirectStringBegin
   report_parasitic_annotation -report_unannotated
   set annotation [utl::redirectStringEnd]
@@ -197,14 +202,18 @@ if {$part eq "flat"} {
     set name [string trim $line]
     if {$name eq "" || [regexp {^Found } $name]} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+      if {$net eq ""} {
+        fail "parasitics: no net of port $name"
+        continue
+      }
+    } else {
       fail "parasitics: unannotated driver $name not found"
       continue
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net in {"" NULL}} continue
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     if {[llength $loads] > 0} {
@@ -217,11 +226,12 @@ if {$part eq "flat"} {
   if {$loaded > 5} {
     fail "parasitics: $loaded loaded nets have no parasitics"
   }
-  puts "parasitics: one file for both corners, $unannotated drivers unannotated, $loaded of them with loads"
+  puts "parasitics: [file tail $spef] for corner $corner, $unannotated drivers unannotated, $loaded of them with loads"
 
   # sign-off slack
   set before [llength $failures]
   set figures {}
+  set slack_file [open $work/slack_$corner.txt w]
   foreach mode $modes {
     foreach delay {max min} {
       set worst -
@@ -234,7 +244,8 @@ if {$part eq "flat"} {
         }
       }
       set check [expr {$delay eq "max" ? "setup" : "hold"}]
-      puts [format "slack  %-6s %-6s %-6s %9s  %s" $mode $corner $check [fmt $worst] $end]
+      puts [format "slack  %-6s %-6s %-4s %-6s %9s  %s" $mode $corner $rules $check [fmt $worst] $end]
+      puts $slack_file [list $mode $rules $check [fmt $worst] $end]
       if {$worst eq "-"} {
         fail "$mode $corner $check: no path timed"
       } elseif {$worst < 0} {
@@ -243,13 +254,15 @@ if {$part eq "flat"} {
       lappend figures "$mode $check [fmt $worst]"
     }
   }
+  close $slack_file
   foreach mode $modes {
     puts "=== worst setup path, mode $mode"
     report_checks -path_delay max -scenes $mode -format end -group_path_count 3
     puts "=== worst hold path, mode $mode"
     report_checks -path_delay min -scenes $mode -format end -group_path_count 3
   }
-  result "slack $corner" [expr {[llength $failures] > $before ? "fail" : "pass"}] [join $figures ", "]
+  result "slack $corner" [expr {[llength $failures] > $before ? "fail" : "pass"}] \
+    "$rules SPEF: [join $figures {, }]"
 
   # reference latencies
   # The SDCs count port budgets from the clock at a register inside the

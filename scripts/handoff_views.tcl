@@ -4,16 +4,21 @@
 #
 # One part a session, with LYSSA_DEF, LYSSA_VIEWS, LYSSA_HANDOFF (output
 # folder) and LYSSA_PART in the environment:
-#   layout       netlist, abstract LEF, pin order and parasitics
-#   constraints  one mode's SDC with the port budgets resolved (LYSSA_MODE,
+#   layout       netlist, abstract LEF and pin order
+#   parasitics   the parasitics of each corner (NAME_max.spef for slow,
+#                NAME_min.spef for fast)
+#   constraints  one mode's SDC with the port budgets resolved against the
+#                slow corner's parasitics in the output folder (LYSSA_MODE,
 #                LYSSA_SDC)
-#   model        one mode's timing model at one corner (LYSSA_MODE,
-#                LYSSA_CORNER, LYSSA_SDC)
+#   model        one mode's timing model at one corner, from that corner's
+#                parasitics in the output folder (LYSSA_MODE, LYSSA_CORNER,
+#                LYSSA_SDC)
 # A timing model is written in a session of its own for each corner, since
 # with several corners loaded the fast model takes the slow clock-to-output
 # delays.
 
 source [file join [file dirname [info script]] load_layout.tcl]
+source [file join [file dirname [info script]] extract_layout.tcl]
 
 set out  $::env(LYSSA_HANDOFF)
 set top  lyssa_cabac
@@ -37,9 +42,6 @@ if {$part eq "layout"} {
   }
   write_verilog -remove_cells $physical $out/$top.v
   write_abstract_lef -bloat_occupied_layers $out/$top.lef
-
-  source [file join [file dirname [info script]] extract_layout.tcl]
-  extract_layout $out/$top.spef {slow}
 
   # pin order: edge, then position along it
   set block [ord::get_db_block]
@@ -79,17 +81,32 @@ if {$part eq "layout"} {
     puts $channel [format "%s,%s,%s,%s,%.3f,%.3f" $name $direction $edge $layer $x $y]
   }
   close $channel
-  puts "handoff: [llength $rows] pins, netlist, LEF and parasitics written"
+  puts "handoff: [llength $rows] pins, netlist and LEF written"
+}
+
+# ===========================================================================
+# Parasitics
+# ===========================================================================
+
+if {$part eq "parasitics"} {
+  load_layout $::env(LYSSA_DEF)
+  extract_layout $out/$top.spef
+  puts "handoff: parasitics of both corners written"
 }
 
 # ===========================================================================
 # Constraints
 # ===========================================================================
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks as it is read. The parasitics are read first, since
+# without wires it picks a register whose arrival is up to 0.31 ns off the
+# one that the sign-off command sees.
 if {$part eq "constraints"} {
   set mode $::env(LYSSA_MODE)
   load_layout $::env(LYSSA_DEF) {slow}
   set ::clock_tree_built 1
+  read_spef -corner slow [corner_spef $out/$top.spef slow]
   read_sdc $::env(LYSSA_SDC)
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $out/${top}_$mode.sdc
@@ -108,13 +125,13 @@ if {$part eq "model"} {
   set name   [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
   load_layout $::env(LYSSA_DEF) [list $corner]
   set ::clock_tree_built 1
+  read_spef -corner $corner [corner_spef $out/$top.spef $corner]
   read_sdc $::env(LYSSA_SDC)
   set_propagated_clock [all_clocks]
-  read_spef -corner $corner $out/$top.spef
   write_timing_model -corner $corner -library_name $name -cell_name $top $out/$name.lib
   puts "handoff: timing model of mode $mode, corner $corner written"
 }
 
-if {$part ni {layout constraints model}} {
+if {$part ni {layout parasitics constraints model}} {
   error "handoff: unknown part '$part'"
 }

@@ -3,9 +3,10 @@
 # ---------------------------------------------------------------------------
 #
 # openroad -exit scripts/sram_margin.tcl, with LYSSA_DEF (the routed layout),
-# LYSSA_SDC, LYSSA_SPEF (parasitics written there) and LYSSA_VIEWS in the
-# environment. The margins are figures to weigh, not a pass or fail. Exits 1
-# only when a class of SRAM paths is missing or a step cannot be read.
+# LYSSA_SDC, LYSSA_SPEF (each corner's parasitics written beside it as
+# NAME_max.spef and NAME_min.spef) and LYSSA_VIEWS in the environment. The
+# margins are figures to weigh, not a pass or fail. Exits 1 only when a class
+# of SRAM paths is missing or a step cannot be read.
 
 source [file join [file dirname [info script]] load_layout.tcl]
 
@@ -61,13 +62,14 @@ puts [format "largest ratio: %.3f for a delay, %.3f for a setup time" \
 # Layout
 # ===========================================================================
 
+# The SDC picks the register that its port budgets count from by the clock
+# arrivals as it is read, so the wires are extracted first.
 load_layout $::env(LYSSA_DEF)
+source [file join [file dirname [info script]] extract_layout.tcl]
+extract_layout $::env(LYSSA_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(LYSSA_SDC)
 set_propagated_clock [all_clocks]
-
-source [file join [file dirname [info script]] extract_layout.tcl]
-extract_layout $::env(LYSSA_SPEF)
 
 proc short_name {macro} {
   regsub {^sky130_sram_\w+?_1rw1r_(\d+x\d+)_\d+$} $macro {\1}
