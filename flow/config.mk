@@ -134,6 +134,10 @@ export LYSSA_GATE_MARGIN       = 0.08
 # in its branch
 export LYSSA_GATE_LATE         = 0.2
 
+# A tree repeater whose output slew at the slow corner is over this (ns)
+# takes the next drive of its family
+export LYSSA_TREE_SLEW         = 0.6
+
 # A clock gate more than this many um from the centre of its flops, and
 # outside their spread, moves to that centre before the tree is built
 export LYSSA_GATE_SPLIT = 200

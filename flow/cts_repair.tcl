@@ -108,6 +108,49 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ===========================================================================
+# Weak tree repeaters
+# ===========================================================================
+
+# The tree builder can leave a small repeater on a long net: at 12.0 ns one
+# clkbuf_4 drove 0.167 pF to three leaves across the window (0.95 ns of
+# slew here, 0.79 ns with the kit's max extraction rules) and landed its
+# nine flops 0.06 ns after the rest of the tree, over the insertion limit.
+# A tree repeater whose output slew at the slow corner is over
+# LYSSA_TREE_SLEW takes the next drive of its family until it is under, up
+# to drive 16, before the balance below measures the branches.
+proc output_slew {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return 0.0
+}
+
+set db [ord::get_db]
+set strengthened 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*__(clkinv|inv|clkbuf|buf))_(\d+)$} $master -> family kind drive]} continue
+  set before [output_slew $inst]
+  if {$before <= $::env(LYSSA_TREE_SLEW)} continue
+  set slew $before
+  foreach size {2 4 6 8 12 16} {
+    if {$size <= $drive || $slew <= $::env(LYSSA_TREE_SLEW)} continue
+    set bigger [$db findMaster ${family}_$size]
+    if {$bigger eq "NULL"} continue
+    $inst swapMaster $bigger
+    estimate_parasitics -placement
+    set slew [output_slew $inst]
+  }
+  incr strengthened
+  puts [format "cts_repair: %s %s to %s, slew %.3f to %.3f ns" [$inst getName] $master \
+    [[$inst getMaster] getName] $before $slew]
+}
+puts "cts_repair: $strengthened tree repeaters strengthened"
+
+# ===========================================================================
 # Balance
 # ===========================================================================
 
