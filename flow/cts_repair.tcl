@@ -340,6 +340,33 @@ proc pad {inst_name pin_name clock delay x y prefix {end ""} {rule clk_trunk}} {
     }
     if {[arrival $pin $clock] - $start > $delay - $tolerance} break
   }
+  # The cells go in a row by their order in the chain, from the feed on:
+  # stacked a row apart, the last delay cell drove the end buffer across
+  # two rows, and the router took that 15.6 um link on met2, off the
+  # trunk's rule, in every round of the trunk repair.
+  set chain {}
+  lassign [split $target_pin /] load_name load_pin
+  set inst [driver_of [[[$block findInst $load_name] findITerm $load_pin] getNet]]
+  while {$inst ne "" && [$inst getName] in $names} {
+    set chain [linsert $chain 0 [$inst getName]]
+    set inst [driver_of [[$inst findITerm A] getNet]]
+  }
+  if {$end ne "" && [llength $names] > 0} {
+    lappend chain [lindex $names 0]
+  }
+  if {[lsort $chain] ne [lsort $names]} {
+    error "cts_repair: chain $chain ahead of $pin does not hold $names"
+  }
+  set units [$block getDbUnitsPerMicron]
+  set left [expr {round($x * $units)}]
+  foreach name $chain {
+    set inst [$block findInst $name]
+    $inst setLocation $left [expr {round($y * $units)}]
+    $inst setPlacementStatus PLACED
+    set left [expr {$left + [[$inst getMaster] getWidth] + round(0.46 * $units)}]
+  }
+  estimate_parasitics -placement
+
   foreach name $names {
     set net [[[$block findInst $name] findITerm X] getNet]
     if {$rule ne ""} {
