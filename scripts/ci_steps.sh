@@ -35,7 +35,7 @@ step model      python3 model/check.py
 step grades     make grade-designs GRADE_CHECK=1
 
 # unit benches
-for unit in input regs binarizer core top packer fifo; do
+for unit in input regs binarizer core top packer packer_in fifo; do
   step "unit-$unit" sh "tests/unit/$unit/run.sh"
 done
 
