@@ -20,7 +20,9 @@ plan, S1 to S4 from writing the specification, C1 to C10 from reading the
 signed-off layout's records against the requirements before release 1.0, and
 D1 to D12 from reading release 1.0's power, cell and layout reports and from
 the plan of release 1.1, whose cases D8 to D12 were worked through the plan
-before its layout was built.
+before its layout was built, and E1 to E10 from the plan of
+release 1.2, the 83 MHz grade, whose cases E1 to E6 were worked through the
+plan before its layout was built, and from its layouts.
 
 .. list-table::
    :header-rows: 1
@@ -366,3 +368,93 @@ before its layout was built.
        design routed again, and the stage still fails on any overflow left
        (specification 6.6, 6.7).
      - global route of run 014, sign-off routing
+   * - E1
+     - A registered ``m_axis_tready`` for 12.0 ns: the FIFO pops a word the
+       sink did not take, so a transferred word shows again with ``tvalid``
+       high, or ``tvalid`` falls before its handshake, and AXI4-Stream breaks.
+     - serious
+     - A skid register beside the head: ``m_axis_tready`` selects head or
+       skid and loads the head; the queue gives a word only while the skid is
+       empty, and the read credit counts queue, skid, head and reads in
+       flight (specification 2.4.4, 14.2).
+     - unit bench of the output FIFO (every word once and in order,
+       ``tvalid`` and the word held until ``tready``), locked and extra
+       benches, proof RTL to netlist; run 015
+   * - E2
+     - The queue's pop still comes from ``m_axis_tready`` and drives the
+       entries' clock-gate enables: the gating check fails at 12.0 ns
+       (release 1.1 path at -0.78 ns).
+     - serious
+     - The pop takes registered state alone; ``m_axis_tready`` reaches 43
+       endpoints and no gate enable (specification 14.2).
+     - sign-off slack and gating checks of the 83 MHz grade, run 016
+   * - E3
+     - The grade's sign-off simulates the workload at 13.333 ns: the power
+       check judges 83 MHz power on 75 MHz activity, or fails.
+     - serious
+     - The grade has its own design file with clocks of 12.0 and 24.0 ns,
+       generated from ``design.json``, and CI fails when the two drift
+       (specification 14.1).
+     - CI step ``grades``; activity step with ``+period_ns=12``, run 016
+   * - E4
+     - A tree aimed below release 1.1's skew by feeding clock gates from
+       their clusters' trees: the gated flops land about 0.4 ns late, and
+       skew and hold repair grow.
+     - serious
+     - The gated branches stay separate; padding is cut by delay cells and
+       by taking out pads that gain under 0.04 ns, not by moving gates onto
+       the clusters' trees (specification 14.3).
+     - ``make clock-report`` at both grades, run 016
+   * - E5
+     - An ECO signed off at 75 MHz alone on a base closed at 12.0 ns passes
+       a spare-cell fix that breaks the faster grade.
+     - serious
+     - ``make eco`` signs the variant off under both grades' limits, SDCs
+       and design files with one ``[frozen]`` table (specification 14.6).
+     - ``make eco``, run 016
+   * - E6
+     - Port budgets scaled with the period: the block passes alone at 83 MHz
+       and fails in the chip, whose partners and wiring do not get faster.
+     - serious
+     - The budgets are absolute times in the common SDC body, 5.3, 6.7 and
+       13.3 ns at both grades, as the locked limits give them
+       (specification 14.1).
+     - sign-off SDC and slack of both grades; hand-off check's port
+       comparison at both grades, run 016
+   * - E7
+     - The clock report read the tree with the flow platform's extraction
+       rules: the kit's max rules read 0.13 to 0.16 ns more, and release
+       1.1's layout is at 3.565 ns of insertion under them.
+     - serious
+     - The clock report, derated timing and SRAM margin extract with the
+       kit's max rules for the slow corner and min rules for the fast one,
+       as the hand-off SPEF does (specification 14.3).
+     - ``make clock-report``, run 016
+   * - E8
+     - With the kit's max rules, one clkbuf_4 of the tree drove 0.167 pF
+       across the window and its nine flops came 0.06 ns late: insertion
+       3.515 ns and skew 0.707 ns.
+     - serious
+     - A tree repeater whose slow-corner output slew is over 0.6 ns takes
+       the next drive of its family before the balance (specification
+       14.3).
+     - ``make clock-report``, run 016
+   * - E9
+     - The delay cells ahead of a tap were stacked a row apart, and the last
+       one drove the end buffer across two rows: the router took that 15.6
+       um link on met2, off the trunk rule, in every round of the repair.
+     - moderate
+     - The padding cells stand in one row in their chain order from the
+       feed (specification 14.3).
+     - ``make check-trunk``, run 016
+   * - E10
+     - One SPEF extracted with the platform's rules served both corners of
+       the hand-off views, so the chip read setup 0.142 ns apart from
+       sign-off.
+     - moderate
+     - Each grade's folder holds a max SPEF for the slow corner and a min
+       SPEF for the fast one, from the kit's rules, and the check compares
+       the netlist's slack with each against sign-off's (integration notes,
+       section 9).
+     - ``make handoff-check`` at both grades and its four spoilt copies,
+       run 016

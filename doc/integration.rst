@@ -54,7 +54,8 @@ The chip-level requirements are given in the following table.
 ================================================ ==========================
 Requirement                                      Value
 ================================================ ==========================
-clk period, mode func                            13.333 ns or longer
+clk period, mode func, 75 MHz grade              13.333 ns or longer
+clk period, mode func, 83 MHz grade              12.0 ns or longer
 axil_clk period, mode func                       exactly twice clk's
 skew between the clk and axil_clk pins           at most 0.15 ns, either way
 clk and axil_clk period, mode shift              40 ns, in phase
@@ -66,6 +67,15 @@ register-to-register paths, so the block's timing model does not show them to
 the chip's timing run. The block's SDC therefore adds the 0.15 ns pin-to-pin
 skew to the inter-clock uncertainty for setup and hold in both directions, and
 the chip must hold the skew at the pins to that bound at every corner.
+
+The block is one layout signed off at two speed grades. A part of the
+75 MHz grade runs ``clk`` at 13.333 ns and ``axil_clk`` at 26.666 ns; a part
+of the 83 MHz grade runs them at 12.0 ns and 24.0 ns. The port budgets and
+the shift mode are the same at both grades, so the chip's
+partners and wiring see the same windows: 5.3 ns on ``syn_*``, 6.7 ns on
+``m_axis_*`` and 13.3 ns on ``s_axil_*`` from the block's clock pins. At 83
+MHz that leaves the block's side less time, not the chip's. Each grade has
+its own SDC and timing models in the hand-off views (section 9).
 
 Each clock has its own trunk inside the block, from its pin to taps amid its
 flops, and the two are balanced to one mean arrival at the slow corner. The
@@ -117,9 +127,14 @@ inactive and every clock gate is open. In mode func ``scan_en`` and
 Chain   Clock     Flops   Ports
 ======= ========= ======= ===========================================
 0 to 5  clk       1,508   scan_in[n] to scan_out[n]
-6       clk       1,504   scan_in[6] to scan_out[6]
+6       clk       1,505   scan_in[6] to scan_out[6]
 7       axil_clk  183     scan_in[7] to scan_out[7]
 ======= ========= ======= ===========================================
+
+The chain lengths are those of the release layout (run 016), as the
+floorplan check counts them on the placed layout, and are the same at both
+grades, which share the layout: 10,736 flops in all. At 40 ns in mode shift
+a load of the longest chain takes 1,508 cycles, 60.3 us.
 
 The core's flops are split from west to east into seven stripes, one for
 each chain, and each stripe is taken in bands 20 um tall. The order of every
@@ -136,11 +151,23 @@ pitch of 102 um for each net, which run across the die from west to east and
 are fed where they meet the west and east edges. The SRAMs take their supply from
 the same nets. The requirements allow a static drop of 3% on each rail for
 the block and the chip together. The block's own static drop, fed at its 21
-VDD and 22 VSS pin shapes on met5, is 0.11% (1.94 mV), so the chip's grid
-may take the rest, 2.89% of the supply, less any margin that the chip keeps.
-The sign-off power figure is 108.1 mW, 60.1 mW of it in the SRAMs. Both rest on a vectorless estimate
-with typical-only SRAM views and 4 mW for each SRAM macro, so they are
-estimates.
+VDD and 22 VSS pin shapes on met5, is given for each grade in the following
+table (run 016), with the sign-off power that it rests on.
+
+=============================== ================ ================
+Figure                          75 MHz           83 MHz
+=============================== ================ ================
+power                           95.21 mW         106.22 mW
+of it in the SRAMs              60.07 mW         67.17 mW
+SRAM power taken for IR drop    4 mW a macro     4.5 mW a macro
+static drop, worst rail         0.127% (2.29 mV) 0.141% (2.55 mV)
+share left to the chip's grid   2.873%           2.859%
+=============================== ================ ================
+
+The chip's grid may take the share left, less any margin that the chip
+keeps; a part of the 83 MHz grade draws about 12% more power, and its
+block share is the larger of the two. Both figures rest on the workload's
+activity with typical-only SRAM views, so they are estimates.
 
 7 SRAM views
 ============
@@ -172,7 +199,10 @@ all others            7.279 or more   71.84 or more
 The kit's own cells slow down by at most 1.922 on a delay and 2.235 on a setup
 time from the typical corner to ss, 1.60 V, 100 C. The least factor of the
 macros' paths, 9.17 for the read data of the 32x512 macros, stands well above both, but it is a stated risk and
-not a pass, because the macros' slow-corner behaviour is not characterized.
+not a pass, because the macros' slow-corner behaviour is not characterized. On
+the release 1.2 layout (run 016) the least factor is 9.80 at 13.333 ns and
+8.36 at 12.0 ns, both for the read data of the 32x512 macros, and the same
+statement holds at both grades.
 Hold into the macros at the fast corner has 0.155 ns of slack with the
 macros' own hold times taken as zero.
 
@@ -184,13 +214,16 @@ The items that stay open at release are listed in the following table.
 =========================== ===================================================================
 Item                        State
 =========================== ===================================================================
-Placed cells                52,047 against the planned 36,000 (run 010), for the window of 460
+Placed cells                51,657 (run 016) against the planned 36,000, for the window of 460
                             contexts and the MBAFF pair state in flops (specification,
                             section 10.2); listed in ``signoff/pending``
-SRAM timing                 estimates on typical-only views (section 7)
-Power and IR drop           estimates on typical-only SRAM views (section 6)
-Mutant survivors            three (specification, section 11.9), one of them, a register
-                            without reset in the coder, listed as a miss
+SRAM timing                 estimates on typical-only views, at both grades (section 7)
+Power and IR drop           estimates on typical-only SRAM views, at both grades (section 6)
+Mutant survivors            two in the release's draw (specification, section 11.9); the ECO
+                            variant's draw found a third, in the packer's input skid
+ECO rehearsal               built and proved on the release base, but not signed off at either
+                            grade: one spare net breaks the 1.0 ns slew limit (specification,
+                            section 14.6)
 =========================== ===================================================================
 
 9 Hand-off views
@@ -248,9 +281,10 @@ timing models                written from the 75 MHz SDC  written from the 83 MH
 all other files              the same file                the same file
 ============================ ============================ ============================
 
-The clock periods do not enter a model's arcs. On the 1.2 layout the models
-of the two grades differ by at most 0.01 ps, on three values of the
-``axil_clk`` pin, and a chip team times a model against its own clocks.
+The clock periods do not enter a model's arcs. On a trial layout of
+release 1.2 the models of the two grades differed by at most 0.01 ps, on
+three values of the ``axil_clk`` pin, and a chip team times a model against
+its own clocks.
 
 Each timing model is written from its mode's constraints in a session with
 only its corner and that corner's SPEF loaded, and without the SDC's driving
@@ -289,8 +323,9 @@ max rules. The check reads each corner's own file, fails a folder that lacks
 either, and fails a pair whose max file does not hold more capacitance than
 its min file.
 
-The results of ``make handoff-check`` on the 1.2 layout are given in the
-following table. Both grades gave the same results except for the slack.
+The results of ``make handoff-check`` on the release 1.2 layout (run 016)
+are given in the following table. Both grades gave the same results except
+for the slack.
 
 ============== ======================================================================
 Item           Result
@@ -298,34 +333,34 @@ Item           Result
 views          12 of 12 present in each grade, all matching the MD5 list; the six
                layout files alike in both grades
 grade          ``clk`` and ``axil_clk`` periods as in the grade's SDC
-spef           51,537 nets in each file, 737.1 pF with the max rules and 601.4 pF
+spef           51,150 nets in each file, 691.0 pF with the max rules and 565.6 pF
                with the min rules
 pins           243 pins alike in LEF, pin order and GDS within 5 nm; LEF size equals
                the GDS boundary, 2,925.14 x 1,958.40 um
 top            block placed from LEF and model in a one-instance top, 241 of 241
                signal pins reachable, at each corner
-ports, slow    900 port slacks of both modes compared, model within 43 ps of the
+ports, slow    900 port slacks of both modes compared, model within 21 ps of the
                netlist (tolerance 50 ps); the 4 reset bounds listed, not compared
-ports, fast    900 compared, within 18 ps
+ports, fast    900 compared, within 9 ps
 ============== ======================================================================
 
 The netlist's worst slack with each corner's SPEF is compared with the
-sign-off command's slack step on the same layout in the following table. The
-two agree within 15 ps at the slow corner and within 2 ps for hold at the fast
-corner, since both extract with the kit's rules. Setup at the fast corner
-differs by up to 46 ps and has more than 3 ns of margin.
+sign-off command's slack step on the same layout in the following table (run
+016). The two agree within 11 ps at the slow corner and within 1 ps for hold
+at the fast corner, since both extract with the kit's rules. Setup at the
+fast corner differs by 24 ps and has more than 3 ns of margin.
 
 ======= ====== ===== ====== ============== ============== ================ ================
 Grade   Corner SPEF  Mode   Setup (ns)     Hold (ns)      Sign-off setup   Sign-off hold
 ======= ====== ===== ====== ============== ============== ================ ================
-75mhz   ss     max   func   +0.637         +0.224         +0.622           +0.223
-75mhz   ss     max   shift  +0.637         +0.224         +0.622           +0.223
-75mhz   ff     min   func   +3.421         +0.007         +3.375           +0.008
-75mhz   ff     min   shift  +3.421         +0.007         +3.375           +0.008
-83mhz   ss     max   func   +0.238         +0.224         +0.241           +0.223
-83mhz   ss     max   shift  +0.637         +0.224         +0.622           +0.223
-83mhz   ff     min   func   +3.421         +0.007         +3.375           +0.008
-83mhz   ff     min   shift  +3.421         +0.007         +3.375           +0.008
+75mhz   ss     max   func   +0.755         +0.302         +0.744           +0.304
+75mhz   ss     max   shift  +0.755         +0.302         +0.744           +0.304
+75mhz   ff     min   func   +3.445         +0.099         +3.421           +0.100
+75mhz   ff     min   shift  +3.445         +0.099         +3.421           +0.100
+83mhz   ss     max   func   +0.227         +0.302         +0.231           +0.304
+83mhz   ss     max   shift  +0.755         +0.302         +0.744           +0.304
+83mhz   ff     min   func   +3.445         +0.099         +3.421           +0.100
+83mhz   ff     min   shift  +3.445         +0.099         +3.421           +0.100
 ======= ====== ===== ====== ============== ============== ================ ================
 
 The worst setup path at ss runs from ``rst_n`` to its synchronizer at 75 MHz

@@ -16,7 +16,8 @@ camera's picture at a time, one slice to an AXI4-Stream packet. The ports,
 token format and registers are given in the interface document (Lyssa-CABAC
 Interface). The block is one flat level, ``lyssa_cabac``, on sky130hd with
 eight SRAM macros, closing at 75 MHz at ss, 1.60 V, 100 C with 5% OCV and the
-aging derates.
+aging derates. Since release 1.2 the same layout is also signed off as an
+83 MHz speed grade, with a core clock of 12.0 ns (section 14).
 
 The RTL is frozen at commit a1e342d. A later change to rtl/ needs a reason
 from a report, a review finding or a failing test, given in its commit message.
@@ -1256,7 +1257,10 @@ from half a buffer under the latest mean to one buffer past it, in steps of
 counts of the least spread are kept; this gives the least spread within
 1 ps, whereas a search of every choice ran out of memory on fourteen taps. ``axil_clk`` is then
 brought to the flop-weighted mean arrival of ``clk`` by buffers ahead of its
-tap. The buffers of run 014 are listed in the following table.
+tap. The buffers of run 014 (release 1.1) are listed in the following
+table. Release 1.2 builds each tap's delay from one clkbuf_8 and the kit's
+clock delay cells instead, and takes out any pad that gains under 0.04 ns
+(section 14.3).
 
 =============== ===================== =========== ============================
 Place           Cell                  Count       Delay added, slow (ns)
@@ -1301,7 +1305,12 @@ every move allowed it added 512 buffers on paths that met.
 Insertion delay and skew are plain slow-corner delays from each clock pin to
 every flop and SRAM clock pin of both clocks, without the OCV and aging
 derates, which the timing checks apply on top. The targets and the routed
-results with extracted wires (run 014) are listed in the following table.
+results of release 1.1 with extracted wires (run 014, with the flow
+platform's extraction rules) are listed in the following table. Since
+release 1.2 the report extracts with the kit's max rules for the slow
+corner; the figures of both releases under both rules are given in section
+14.3, and they hold at both grades, since the tree's delays do not depend on
+the period.
 
 ================================== =============================== ===========================
 Target                             Value                           Routed
@@ -1508,6 +1517,9 @@ Mode    clk (ns)     axil_clk     scan_en   scan_mode
 func    13.333       26.666       0         0
 shift   40.0         40.0         1         1
 ======= ============ ============ ========= ===========
+
+The periods of mode func are those of the 75 MHz grade; the 83 MHz grade
+times func at 12.0 ns and 24.0 ns with everything else alike (section 14.1).
 
 ``axil_clk`` is ``clk`` divided by two with rising edges aligned, so the two
 are timed together. The integration notes allow 0.15 ns of skew between the
@@ -2164,7 +2176,13 @@ four as survivors. The second testbench alone catches the skid head of
 the packer loading only through its gate enable (``u_packer.head_load``
 without its empty-head term). That mutant misloads only when the coder pushes
 into an empty head in a cycle in which the byte stage refuses, which the
-trickle after a full output FIFO brings about. Three earlier
+trickle after a full output FIFO brings about. In the mutant run of the ECO
+variant of release 1.2 (run 016), on the patched RTL, the same mutant
+survived both testbenches, so that case is no longer reached reliably. The
+unit bench of the whole packer, ``tests/unit/packer_in``, pushes records into
+an empty head while the byte stage refuses about 3,500 times over its eleven
+runs and checks every stream word against a model of the packer; 9 of its
+11 runs fail on the mutant. Three earlier
 survivors are now caught by stream words: the stream and random runs fill the
 output FIFO at the end of each long packet (section 11.5), which holds the next
 slice's first ALIGN in the coder while its first bins arrive
@@ -2502,3 +2520,253 @@ setup and hold slack                +0.556 ns ss, +0.127 ns ff (release
                                     +0.557, +0.127)
 =================================== ==============================================
 
+
+14 Speed grades
+===============
+
+Release 1.2 signs one layout off at two speed grades: the 75 MHz grade of
+the earlier releases and an 83 MHz grade with a core clock of 12.0 ns. Both
+grades have the same function, ports, pin order, outline, SRAMs, modes and
+clock names, and both judge the same GDS.
+
+14.1 Constraints and configurations
+-----------------------------------
+
+The mission-mode constraints of both grades come from one body,
+``constraints/lyssa_cabac_func_common.sdc``, which stops with an error unless
+a grade's file has set its two periods. Each grade's file sets the periods
+and sources the body, so the grades cannot drift apart; the shift mode's SDC
+is shared. The grades are listed in the following table.
+
+=============== ================================ ================================
+Item            75 MHz grade                     83 MHz grade
+=============== ================================ ================================
+mission SDC     ``lyssa_cabac_func.sdc``         ``lyssa_cabac_83mhz_func.sdc``
+clk, axil_clk   13.333 ns, 26.666 ns             12.0 ns, 24.0 ns
+shift mode      40 ns on both clocks             40 ns on both clocks
+design file     ``design.json``                  ``designs/lyssa_cabac_83mhz.json``
+sign-off        ``signoff/lyssa_cabac.toml``     ``signoff/lyssa_cabac_83mhz.toml``
+limits          ``lyssa_cabac.limits.toml``      ``lyssa_cabac_83mhz.limits.toml``
+SRAM power, IR  4 mW a macro                     4.5 mW a macro
+=============== ================================ ================================
+
+The port budgets are absolute times in the common body and stay at 5.3 ns
+on ``syn_*``, 6.7 ns on ``m_axis_*`` and 13.3 ns on ``s_axil_*`` at both
+grades, because the partners' clock to output and the chip's wiring do not
+get faster with the block's clock. Budgets scaled with the period would let
+the block pass alone and fail in the chip. The scan ports keep 25% of their
+clock's period, and the reset bounds, the uncertainties and the derates are
+those of section 9.
+
+The 83 MHz design file is generated from ``design.json`` by
+``scripts/grade_design.py`` (``make grade-designs``): it changes the clock
+periods and the flow's SDC and nothing else. CI's step ``grades`` compares
+the committed copy with a fresh one and fails on any difference. The
+sign-off command simulates the power workload at each design file's period,
+so the 83 MHz grade's power is judged on activity at 12.0 ns, and its
+activity step runs the bench with ``+period_ns=12``.
+
+The layout is built to the 83 MHz constraints (the flow reads a flattened
+copy of that SDC, written by ``scripts/sdc_flat.py``). ``make signoff`` runs
+both sign-off configurations on the one GDS, and the clock report, the
+derated timing of the mission mode and the SRAM margin at each grade's SDC.
+
+14.2 RTL changes
+----------------
+
+Release 1.1 met 13.333 ns with 0.557 ns to spare, and its sign-off report
+gave 209 endpoints under 1.333 ns of slack. The worst group, 72 endpoints at
+-0.78 ns at 12.0 ns, ran from ``m_axis_tready`` through the output queue's
+pop into its load enables and the clock gates of entries 1 and 3. That is the
+one RTL change of the release: the output stage takes the skid register of
+section 2.4.4, so that ``m_axis_tready`` reaches the head's load and select,
+the head and skid valid flops and the transfer counters (43 endpoints,
+release 1.1: 197), and no clock gate's enable. The skid keeps AXI4-Stream's
+rules where a plain registered ready would break them: with a registered
+ready the FIFO would pop a word that the sink had not taken, show a
+transferred word again with ``tvalid`` high, or drop ``tvalid`` before its
+handshake. The change was proved equal from the RTL to the synthesized
+netlist, passes the locked bench, the extra bench and the unit benches, and
+the output FIFO has a unit bench of its own (section 11.5). The workload
+still codes 1.919 bins a cycle.
+
+The other groups of that report were not changed: the initializer's
+multiply, the context head decode, the binarizer's emit to pack step, the
+window gates' enables and the coder's head. At 12.0 ns the routed layout
+meets them all, by sizing alone, and no timing report gives a reason to
+change them. Their slack on the release layout is listed in section 14.4.
+No multicycle or false path was added.
+
+14.3 Clock tree
+---------------
+
+The tree of release 1.1 met its targets by padding: whole clkbuf_8 steps
+ahead of the taps, clkbuf_2 pads ahead of the clock gates, and nine clkbuf_8
+ahead of the ``axil_clk`` tap. Release 1.2 keeps the separate gated branches
+of section 7.2, which bring the gated flops to the free flops' arrival by
+construction; a gate fed from its cluster's own tree lands its flops 0.38 to
+0.49 ns after the cluster's free flops. It changes how the delay is built:
+
+- Each tap's delay is chosen in whole steps of 0.3 ns as in release 1.1,
+  jointly for the least spread, and then built from one clkbuf_8 end buffer
+  and the kit's clock delay cells (clkdlybuf4s50_2, clkdlybuf4s25_2,
+  clkdlybuf4s15_2, clkbuf_2), each step taking the longest cell that does not
+  pass the delay left. No delay cell drives a tap's large inverter.
+- A padding cell, at a gate or at a tap, that brings the arrival less than
+  0.04 ns nearer is taken out again.
+- A gated branch whose flops arrive more than 0.2 ns after its tap's gates'
+  mean takes sdlclkp_4 and drive 8 in its repeaters (section 7.3).
+- A tree repeater whose slow-corner output slew is over 0.6 ns takes the
+  next drive of its family before the balance. One clkbuf_4 drove 0.167 pF
+  across the window, and its nine flops came 0.06 ns after the rest of the
+  tree; three repeaters take a larger drive.
+- The padding cells of a tap stand in one row in their chain order from the
+  feed, so that no link of the trunk crosses rows on met2 (section 7.2).
+
+The clock report now extracts the routed layout with the kit's max rules for
+the slow corner, as the hand-off views do, in place of the flow platform's
+rules, which read 0.13 to 0.16 ns lower. The tree before (release 1.1, the
+layout of commit 4b68f04 rebuilt) and after (release 1.2, run 016) is
+compared in the following table.
+
+=================================== ===================== =====================
+Figure                              Release 1.1           Release 1.2
+=================================== ===================== =====================
+cells ahead of the clk taps         27 clkbuf_8           13 clkbuf_8, 4
+                                                          clkdlybuf4s25_2, 4
+                                                          clkbuf_2
+cells ahead of the axil_clk tap     9 clkbuf_8            1 clkbuf_8, 2
+                                                          clkdlybuf4s50_2
+gate pads                           118 clkbuf_2          37 clkbuf_2
+balance and pad cells in all        154                   61
+tree repeaters (tree builder)       1,558                 1,561
+hold repair cells                   1,447                 1,753
+trunk of clk, met3 and met4         12,680 um, 10,227 um  12,370 um, 10,167 um
+trunk of axil_clk, met3 and met4    634 um, 194 um        656 um, 143 um
+clock network power, 75 MHz         13.32 mW              13.01 mW
+clock network power, 83 MHz         not judged            14.46 mW
+insertion, platform rules           3.433 ns              3.288 ns
+skew, platform rules                0.655 ns              0.576 ns
+insertion, kit max rules            3.565 ns              3.443 ns
+skew, kit max rules                 0.660 ns              0.634 ns
+=================================== ===================== =====================
+
+The clock network power is the sign-off power check's instance power of the
+trunks, balance cells, gate pads, tree repeaters, SRAM clock drivers and
+clock gates, summed by ``scripts/clock_power.py``; the flops' clock pins are
+counted in the flops. The release 1.1 figures come from its layout rebuilt
+from commit 4b68f04 and judged by the same power check and clock report.
+Under the kit's max rules the release 1.1 layout is over the insertion target
+(3.565 ns), which the platform's rules had hidden.
+
+The padding fell from 154 cells to 61, but hold repair grew rather than
+fell. With the release 1.1 tree and flow, the 12.0 ns constraints alone took
+hold repair from 1,447 cells to 1,677 (run 015, layout A), and the release
+1.2 tree adds about 75 more. The cause was not traced path by path; two
+readings fit the figures and neither was tested: setup repair at 12.0 ns
+sizes up logic, whose shorter paths then miss hold against the gated
+branches' spread, and fewer gate pads leave a tap's gated branches up to
+0.04 ns further apart. The hold repair stays an open item.
+
+14.4 Timing
+-----------
+
+The sign-off command's slack on the release layout (run 016) is listed in
+the following table, at ss for setup and ff for hold, in both modes.
+
+=============================== ================ ================
+Figure                          75 MHz           83 MHz
+=============================== ================ ================
+setup, ss, func                 +0.744 ns        +0.231 ns
+setup, ss, shift                +0.744 ns        +0.744 ns
+hold, ff, both modes            +0.100 ns        +0.100 ns
+own derated setup, ss, func     +0.753 ns        +0.225 ns
+own derated hold, ff            +0.128 ns        +0.128 ns
+=============================== ================ ================
+
+At 75 MHz the worst setup endpoint in both modes is the ``rst_n`` bound of
+5.0 ns into the core reset synchronizer, which counts from the mean clock
+arrival and so does not move with the period. At 12.0 ns the worst endpoints
+are those of the groups that the release 1.1 report named, all met by sizing:
+``m_axis_tready`` into the head's tag +0.231 ns (the port budget of 6.7 ns
+leaves the block 5.3 ns less its clock arrival), the binarizer's element
+word into its operation register +0.258 ns, the context head into stage 1
++0.267 ns, the emit queue into the pack stage +0.281 ns, the coder's head
+into its range +0.295 ns, the initializer's multiply +0.382 ns and the
+output skid into the FIFO's word count +0.390 ns. The own derated report,
+which adds aging on the clock cells for hold and extracts with the kit's
+rules, gives +0.225 ns at 12.0 ns from the same stream port.
+
+The SRAM margin at 12.0 ns is an estimate on the typical-only views, as in
+section 9.6: the least factor is 8.36 for the read data of the 32x512
+macros (9.80 at 13.333 ns), against the kit's delay ratio of 1.92. It is
+a stated risk, not a pass.
+
+14.5 Power
+----------
+
+Logic power is the sign-off command's power less its macro power, on the
+workload simulated at each grade's period. The target at 83 MHz is 39.9 mW,
+release 1.1's 35.89 mW scaled with the clock, so that the energy a cycle is
+no worse than release 1.1's; the new registers and upsizing are to be paid
+for in the tree. The figures of run 016 are listed in the following table.
+
+=============================== ================ ================
+Figure                          75 MHz           83 MHz
+=============================== ================ ================
+power                           95.21 mW         106.22 mW
+macro power                     60.07 mW         67.17 mW
+logic power                     35.15 mW         39.05 mW
+logic power target              38.4 mW          39.9 mW
+clock network power             13.01 mW         14.46 mW
+static IR drop                  0.127%           0.141%
+=============================== ================ ================
+
+14.6 ECO at both grades
+-----------------------
+
+``make eco`` signs its metal-only variant off at both grades, under
+``signoff/lyssa_cabac_eco.toml`` and ``signoff/lyssa_cabac_83mhz_eco.toml``,
+with the same ``[frozen]`` table, so that a spare-cell fix that breaks 12.0 ns
+fails. The 83 MHz variant's design file is made by ``scripts/eco_design.py``
+from the grade's design file, as the 75 MHz variant's is from
+``design.json``.
+
+On the release 1.2 base (run 016) the ECO was built, proved and simulated,
+but neither variant signed off. The results are given in the following
+table.
+
+=================================== ==============================================
+Step                                Result (run 016)
+=================================== ==============================================
+spares taken                        spare_40: dfrtp_2 (flag), nor2_2, inv_2,
+                                    nand2_2, mux2_2; 940 of 945 left
+nets routed again                   12, no antenna fault on them
+proof against the patched RTL       equivalent, spares let off by name
+proof with the mux's data inputs    not equivalent, as it must be
+swapped
+ECO bench                           passes on the patched RTL and on the routed
+                                    ECO netlist, fails on the unpatched RTL
+frozen base layers, pins, outline   0 changes (sign-off frozen, both variants)
+setup and hold slack                +0.742 ns at 13.333 ns and +0.229 ns at 12.0
+                                    ns, ss; +0.100 ns ff
+sign-off of lyssa_cabac-eco         SIGNOFF FAIL: electrical and record
+sign-off of lyssa_cabac_83mhz-eco   SIGNOFF FAIL: electrical and record
+=================================== ==============================================
+
+The electrical check fails in both variants on one net: the CONFIG read
+select, driven by a nor3b_2 of the base, now runs 208 um to the spare mux of
+the nearest cluster, and its rising slew at the slow corner is 1.274 ns
+against the SDC's 1.0 ns at the driver, at the a221o of the base and at the
+mux. The net carries 41.6 fF of wire with the kit's max rules. No cluster
+lies nearer to that driver (the next are 242 and 244 um away), and a
+metal-only change cannot resize the driver or add a buffer beside it.
+Routing the net at twice and four times the least spacing on met2 to met4
+brought 1.150 ns and 1.197 ns, so that was not kept. In release 1.1 the ECO
+signed off on its own base (run 014); the base of release 1.2 was placed
+anew, and the spare clusters' reach of 250 um (218 um reached) does not bound
+the wire that a weak driver of the base may have to take under the 1.0 ns
+slew limit. The record
+check fails because the ECO's figures of release 1.1 stand in the record and
+those of a failing run were not written over them. The ECO stays open, with
+this cause, in the README.

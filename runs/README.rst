@@ -28,6 +28,7 @@ Run   Stage reached   WNS     TNS    Hold   Overflow   DRC       Area (um2)
 013   sign-off        +0.745  0      +0.107 0          0         2,537,327
 014   sign-off        +0.557  0      +0.127 0          0         2,546,931
 015   slack, power    +0.161  0      +0.115 0          n/a       n/a
+016   sign-off        +0.231  0      +0.100 0          0         2,545,417
 ===== =============== ======= ====== ====== ========== ========= ============
 
 Area is the instances' area (cells and macros) in run 001, and cell area after
@@ -60,4 +61,7 @@ Run 014 is the release run of release 1.1: ``make signoff``, ``make eco`` and
 Run 015 builds the first layouts of the 83 MHz grade; its slack is that of
 the sign-off command's slack check at 12.0 ns, and the whole sign-off was not
 run.
-
+Run 016 is the release run of release 1.2: ``make signoff`` of both grades,
+``make eco`` and ``.ci/run`` from clean clones. Its slack is that of the
+83 MHz grade (the 75 MHz grade gave +0.744 ns on the same layout), and its
+ECO failed sign-off at both grades.
