@@ -1,18 +1,18 @@
 name,figure,value
 lyssa_cabac,bench_bins_per_cycle,1.919
-lyssa_cabac,cell_area_um2,619029
+lyssa_cabac,cell_area_um2,619291
 lyssa_cabac,core_area_um2,5.62575e+06
 lyssa_cabac,die_area_um2,5.72859e+06
 lyssa_cabac,excepted_endpoints,8
 lyssa_cabac,exceptions,10
-lyssa_cabac,hold_slack_ns,0.114595
+lyssa_cabac,hold_slack_ns,0.100396
 lyssa_cabac,max_delays_ns,5
 lyssa_cabac,period_ns,13.333
-lyssa_cabac,power_mw,95.209
-lyssa_cabac,setup_slack_ns,0.734453
+lyssa_cabac,power_mw,95.2136
+lyssa_cabac,setup_slack_ns,0.744237
 lyssa_cabac,synth_cells,41566
 lyssa_cabac,timed_endpoints,48348
-lyssa_cabac,wire_length_um,3.88838e+06
+lyssa_cabac,wire_length_um,3.88856e+06
 lyssa_cabac-eco,bench_bins_per_cycle,1.919
 lyssa_cabac-eco,cell_area_um2,620805
 lyssa_cabac-eco,core_area_um2,5.62575e+06
@@ -27,3 +27,17 @@ lyssa_cabac-eco,setup_slack_ns,0.555771
 lyssa_cabac-eco,synth_cells,41276
 lyssa_cabac-eco,timed_endpoints,48366
 lyssa_cabac-eco,wire_length_um,4.00937e+06
+lyssa_cabac_83mhz,bench_bins_per_cycle,1.919
+lyssa_cabac_83mhz,cell_area_um2,619291
+lyssa_cabac_83mhz,core_area_um2,5.62575e+06
+lyssa_cabac_83mhz,die_area_um2,5.72859e+06
+lyssa_cabac_83mhz,excepted_endpoints,8
+lyssa_cabac_83mhz,exceptions,10
+lyssa_cabac_83mhz,hold_slack_ns,0.100396
+lyssa_cabac_83mhz,max_delays_ns,5
+lyssa_cabac_83mhz,period_ns,12
+lyssa_cabac_83mhz,power_mw,106.223
+lyssa_cabac_83mhz,setup_slack_ns,0.230984
+lyssa_cabac_83mhz,synth_cells,41566
+lyssa_cabac_83mhz,timed_endpoints,48348
+lyssa_cabac_83mhz,wire_length_um,3.88856e+06
