@@ -20,7 +20,7 @@ plan, S1 to S4 from writing the specification, C1 to C10 from reading the
 signed-off layout's records against the requirements before release 1.0, and
 D1 to D12 from reading release 1.0's power, cell and layout reports and from
 the plan of release 1.1, whose cases D8 to D12 were worked through the plan
-before its layout was built, and E1 to E10 from the plan of
+before its layout was built, and E1 to E11 from the plan of
 release 1.2, the 83 MHz grade, whose cases E1 to E6 were worked through the
 plan before its layout was built, and from its layouts.
 
@@ -458,3 +458,12 @@ plan before its layout was built, and from its layouts.
        section 9).
      - ``make handoff-check`` at both grades and its four spoilt copies,
        run 016
+   * - E11
+     - A metal-only ECO takes its select from a weak gate of the base: the
+       nor3b_2 that decodes the CONFIG read drives 208 um to the nearest
+       spare mux and rises in 1.274 ns against the 1.0 ns limit.
+     - serious
+     - Not fixed. No metal-only change reaches the limit: wider spacing gave
+       1.150 ns, and spare clusters at a 200 um pitch 1.046 ns. The ECO
+       stays open (specification 14.6).
+     - ``make eco`` sign-off of both variants, run 016 (fails)

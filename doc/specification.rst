@@ -2762,7 +2762,12 @@ mux. The net carries 41.6 fF of wire with the kit's max rules. No cluster
 lies nearer to that driver (the next are 242 and 244 um away), and a
 metal-only change cannot resize the driver or add a buffer beside it.
 Routing the net at twice and four times the least spacing on met2 to met4
-brought 1.150 ns and 1.197 ns, so that was not kept. In release 1.1 the ECO
+brought 1.150 ns and 1.197 ns, so that was not kept. A trial base with
+spare clusters at a pitch of 200 um in place of 300 um (113 clusters and
+1,695 spare cells in place of 63 and 945) brought the nearest mux to 99.5
+um of the ECO's loads and the net to 32.4 fF, and still left 1.046 ns, so
+no spare density that the cell count can afford meets the limit from this
+driver. In release 1.1 the ECO
 signed off on its own base (run 014); the base of release 1.2 was placed
 anew, and the spare clusters' reach of 250 um (218 um reached) does not bound
 the wire that a weak driver of the base may have to take under the 1.0 ns

@@ -10,9 +10,9 @@ Run 016 is the release run of release 1.2. ``make signoff THREADS=8
 SIGNOFF_ARGS=--record`` ran in a clean clone of commit 82640b5 with an empty
 HOME and build folder, and rebuilt the layout from the RTL (93 minutes on 8 threads in all).
 ``make eco THREADS=4`` ran in a second clean clone of the same commit, and
-``.ci/run`` in a third one, of commit 318799b, whose later commits add
-documents, run records and a unit bench, and change no RTL, constraint or
-flow file. The release 1.1 layout was rebuilt from
+``.ci/run`` in a third one, of commit 15c90cd, which adds documents, run
+records, a unit bench and a figure script to the release commit and changes
+no RTL, constraint or flow file. The release 1.1 layout was rebuilt from
 commit 4b68f04 in a fourth clone for the comparison of the tree, and judged
 there by the clock report of this release and by the sign-off command's power
 check alone.
@@ -164,7 +164,10 @@ runs 208 um to the spare mux of the nearest cluster (41.6 fF of wire with the
 kit's max rules; the next clusters are 242 and 244 um away). Routing that net
 alone at twice and at four times the least spacing on met2 to met4, tried in
 a separate clone, gave 1.150 ns and 1.197 ns at the slow corner, so no change
-was kept. The record check compares with the ECO figures of release 1.1,
+was kept. A third clone rebuilt the base with spare clusters at a pitch of
+200 um (113 clusters, 1,695 spare cells) and ran the ECO's layout step on it:
+the mux then stood in cluster 21, the net carried 32.4 fF and rose in
+1.046 ns, still over the limit, so the pitch stayed at 300 um. The record check compares with the ECO figures of release 1.1,
 which were not overwritten by a failing run. The ECO stays open.
 
 The mutant run of the ECO variant, on the patched RTL, left mutant 21 of the
@@ -176,5 +179,7 @@ RTL.
 5 CI
 ====
 
-``.ci/run`` on a clean clone of commit 318799b, with an empty HOME, ended
-``ci: 17 passed, 0 failed`` in 14 minutes 52 seconds.
+``.ci/run`` on a clean clone of commit 15c90cd, with an empty HOME, ended
+``ci: 18 passed, 0 failed`` in 13 minutes 59 seconds, the unit bench of the
+whole packer among its steps. An earlier clean clone of commit 318799b,
+before that bench, gave 17 passed, 0 failed.
