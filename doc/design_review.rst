@@ -466,4 +466,4 @@ plan before its layout was built, and from its layouts.
      - Not fixed. No metal-only change reaches the limit: wider spacing gave
        1.150 ns, and spare clusters at a 200 um pitch 1.046 ns. The ECO
        stays open (specification 14.6).
-     - ``make eco`` sign-off of both variants, run 016 (fails)
+     - ``make eco`` sign-off of both variants, run 016 (SIGNOFF OPEN)

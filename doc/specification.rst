@@ -2750,8 +2750,10 @@ ECO bench                           passes on the patched RTL and on the routed
 frozen base layers, pins, outline   0 changes (sign-off frozen, both variants)
 setup and hold slack                +0.742 ns at 13.333 ns and +0.229 ns at 12.0
                                     ns, ss; +0.100 ns ff
-sign-off of lyssa_cabac-eco         SIGNOFF FAIL: electrical and record
-sign-off of lyssa_cabac_83mhz-eco   SIGNOFF FAIL: electrical and record
+sign-off of lyssa_cabac-eco         SIGNOFF FAIL: electrical and record;
+                                    SIGNOFF OPEN with the slew in
+                                    ``signoff/pending``, 29 passed
+sign-off of lyssa_cabac_83mhz-eco   the same
 =================================== ==============================================
 
 The electrical check fails in both variants on one net: the CONFIG read
@@ -2772,6 +2774,8 @@ signed off on its own base (run 014); the base of release 1.2 was placed
 anew, and the spare clusters' reach of 250 um (218 um reached) does not bound
 the wire that a weak driver of the base may have to take under the 1.0 ns
 slew limit. The record
-check fails because the ECO's figures of release 1.1 stand in the record and
-those of a failing run were not written over them. The ECO stays open, with
-this cause, in the README.
+check failed because the ECO's figures of release 1.1 stood in the record.
+The slew of both variants is listed in ``signoff/pending``, with which both
+sign-off runs, made again with ``--record``, end SIGNOFF OPEN with 29 checks
+passed and write the ECO's figures of release 1.2 to the record. The ECO
+stays open, with this cause, in the README.

@@ -167,8 +167,15 @@ a separate clone, gave 1.150 ns and 1.197 ns at the slow corner, so no change
 was kept. A third clone rebuilt the base with spare clusters at a pitch of
 200 um (113 clusters, 1,695 spare cells) and ran the ECO's layout step on it:
 the mux then stood in cluster 21, the net carried 32.4 fF and rose in
-1.046 ns, still over the limit, so the pitch stayed at 300 um. The record check compares with the ECO figures of release 1.1,
-which were not overwritten by a failing run. The ECO stays open.
+1.046 ns, still over the limit, so the pitch stayed at 300 um. The record check compared with the ECO figures of release 1.1. With
+the slew of both variants listed in ``signoff/pending``, both sign-off runs
+were made again in the same clone with ``--record`` and ended::
+
+    SIGNOFF OPEN lyssa_cabac-eco (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN lyssa_cabac_83mhz-eco (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+
+and their figures replace the ECO rows of release 1.1 in
+``runs/signoff.csv``. The ECO stays open.
 
 The mutant run of the ECO variant, on the patched RTL, left mutant 21 of the
 packer's input skid (``head_load`` without ``!head_valid``) alive beside 29

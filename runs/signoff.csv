@@ -14,19 +14,19 @@ lyssa_cabac,synth_cells,41566
 lyssa_cabac,timed_endpoints,48348
 lyssa_cabac,wire_length_um,3.88856e+06
 lyssa_cabac-eco,bench_bins_per_cycle,1.919
-lyssa_cabac-eco,cell_area_um2,620805
+lyssa_cabac-eco,cell_area_um2,619291
 lyssa_cabac-eco,core_area_um2,5.62575e+06
 lyssa_cabac-eco,die_area_um2,5.72859e+06
 lyssa_cabac-eco,excepted_endpoints,8
 lyssa_cabac-eco,exceptions,10
-lyssa_cabac-eco,hold_slack_ns,0.126681
+lyssa_cabac-eco,hold_slack_ns,0.100188
 lyssa_cabac-eco,max_delays_ns,5
 lyssa_cabac-eco,period_ns,13.333
-lyssa_cabac-eco,power_mw,95.9594
-lyssa_cabac-eco,setup_slack_ns,0.555771
-lyssa_cabac-eco,synth_cells,41276
-lyssa_cabac-eco,timed_endpoints,48366
-lyssa_cabac-eco,wire_length_um,4.00937e+06
+lyssa_cabac-eco,power_mw,95.2157
+lyssa_cabac-eco,setup_slack_ns,0.741635
+lyssa_cabac-eco,synth_cells,41683
+lyssa_cabac-eco,timed_endpoints,48351
+lyssa_cabac-eco,wire_length_um,3.88911e+06
 lyssa_cabac_83mhz,bench_bins_per_cycle,1.919
 lyssa_cabac_83mhz,cell_area_um2,619291
 lyssa_cabac_83mhz,core_area_um2,5.62575e+06
@@ -41,3 +41,17 @@ lyssa_cabac_83mhz,setup_slack_ns,0.230984
 lyssa_cabac_83mhz,synth_cells,41566
 lyssa_cabac_83mhz,timed_endpoints,48348
 lyssa_cabac_83mhz,wire_length_um,3.88856e+06
+lyssa_cabac_83mhz-eco,bench_bins_per_cycle,1.919
+lyssa_cabac_83mhz-eco,cell_area_um2,619291
+lyssa_cabac_83mhz-eco,core_area_um2,5.62575e+06
+lyssa_cabac_83mhz-eco,die_area_um2,5.72859e+06
+lyssa_cabac_83mhz-eco,excepted_endpoints,8
+lyssa_cabac_83mhz-eco,exceptions,10
+lyssa_cabac_83mhz-eco,hold_slack_ns,0.100188
+lyssa_cabac_83mhz-eco,max_delays_ns,5
+lyssa_cabac_83mhz-eco,period_ns,12
+lyssa_cabac_83mhz-eco,power_mw,106.225
+lyssa_cabac_83mhz-eco,setup_slack_ns,0.228813
+lyssa_cabac_83mhz-eco,synth_cells,41683
+lyssa_cabac_83mhz-eco,timed_endpoints,48351
+lyssa_cabac_83mhz-eco,wire_length_um,3.88911e+06
