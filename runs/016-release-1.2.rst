@@ -189,6 +189,6 @@ RTL.
 ``.ci/run`` on a clean clone of commit 15c90cd, with an empty HOME, ended
 ``ci: 18 passed, 0 failed`` in 13 minutes 59 seconds, the unit bench of the
 whole packer among its steps. An earlier clean clone of commit 318799b,
-before that bench, gave 17 passed, 0 failed. A last clean clone, of commit 4b36916 with the
-ECO's pending rows and record, gave 18 passed, 0 failed in 13 minutes 34
-seconds.
+before that bench, gave 17 passed, 0 failed. A last clean clone, of commit
+4b36916 with the ECO's pending rows and record, gave 18 passed, 0 failed in
+13 minutes 34 seconds.
