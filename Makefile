@@ -186,34 +186,39 @@ $(FINAL_DEF): $(RESULTS)/6_final.def
 $(FINAL_GDS): $(RESULTS)/6_final.gds scripts/gds_pins.py
 	klayout -b -r scripts/gds_pins.py -rd in_gds=$< -rd out_gds=$@ -rd top=$(TOP)
 
+# The checks below read the base layout unless CHECK_DEF names another, as
+# the ECO's checks do.
+CHECK_DEF     ?= $(FINAL_DEF)
+CHECK_REPORTS ?= $(BUILD)/reports
+
 check-trunk:
-	python3 scripts/check_trunk.py $(FINAL_DEF)
+	python3 scripts/check_trunk.py $(CHECK_DEF)
 
 # The tree's insertion and skew at each grade's constraints
 clock-report:
-	mkdir -p $(BUILD)/reports
+	mkdir -p $(CHECK_REPORTS)
 	status=0; \
 	for pair in $(GRADE_SDCS); do \
 	  grade=$${pair%%:*}; sdc=$${pair#*:}; \
-	  LYSSA_DEF=$(FINAL_DEF) LYSSA_SDC=$${sdc} LYSSA_SPEF=$(BUILD)/reports/clock_$${grade}.spef \
-	    $(OPEN_TOOL) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/reports/clock_$${grade}.rpt || status=1; \
+	  LYSSA_DEF=$(CHECK_DEF) LYSSA_SDC=$${sdc} LYSSA_SPEF=$(CHECK_REPORTS)/clock_$${grade}.spef \
+	    $(OPEN_TOOL) scripts/clock_report.tcl 2>&1 | tee $(CHECK_REPORTS)/clock_$${grade}.rpt || status=1; \
 	done; \
 	exit $$status
 
 # Mission mode at each grade and the shift mode, and any failure fails the
 # target.
 derated-timing:
-	mkdir -p $(BUILD)/reports
+	mkdir -p $(CHECK_REPORTS)
 	status=0; \
 	for pair in $(GRADE_SDCS); do \
 	  grade=$${pair%%:*}; sdc=$${pair#*:}; \
-	  LYSSA_DEF=$(FINAL_DEF) LYSSA_MODE=func LYSSA_SDC=$${sdc} LYSSA_SPEF=$(BUILD)/reports/derated_func_$${grade}.spef \
+	  LYSSA_DEF=$(CHECK_DEF) LYSSA_MODE=func LYSSA_SDC=$${sdc} LYSSA_SPEF=$(CHECK_REPORTS)/derated_func_$${grade}.spef \
 	    $(OPEN_TOOL) scripts/derated_timing.tcl 2>&1 \
-	    | tee $(BUILD)/reports/derated_func_$${grade}.rpt || status=1; \
+	    | tee $(CHECK_REPORTS)/derated_func_$${grade}.rpt || status=1; \
 	done; \
-	LYSSA_DEF=$(FINAL_DEF) LYSSA_MODE=shift LYSSA_SDC=$(SHIFT_SDC) LYSSA_SPEF=$(BUILD)/reports/derated_shift.spef \
+	LYSSA_DEF=$(CHECK_DEF) LYSSA_MODE=shift LYSSA_SDC=$(SHIFT_SDC) LYSSA_SPEF=$(CHECK_REPORTS)/derated_shift.spef \
 	  $(OPEN_TOOL) scripts/derated_timing.tcl 2>&1 \
-	  | tee $(BUILD)/reports/derated_shift.rpt || status=1; \
+	  | tee $(CHECK_REPORTS)/derated_shift.rpt || status=1; \
 	exit $$status
 
 # How far the SRAM macros may slow before a path fails, against the kit's
@@ -260,7 +265,9 @@ LAYOUT_GRADE   := 83mhz
 HANDOFF_WORK   := $(HANDOFF)/work
 HANDOFF_LAYOUT := $(HANDOFF_WORK)/layout
 LAYOUT_VIEWS   := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_pins.csv $(TOP)_max.spef $(TOP)_min.spef
-VIEW_ENV       := LYSSA_DEF=$(abspath $(FINAL_DEF)) LYSSA_VIEWS=$(abspath $(VIEWS))
+HANDOFF_DEF    ?= $(FINAL_DEF)
+HANDOFF_GDS    ?= $(FINAL_GDS)
+VIEW_ENV       := LYSSA_DEF=$(abspath $(HANDOFF_DEF)) LYSSA_VIEWS=$(abspath $(VIEWS))
 
 .PHONY: handoff handoff-layout
 handoff: gds
@@ -276,7 +283,7 @@ handoff: gds
 # rules.
 handoff-layout:
 	mkdir -p $(HANDOFF_LAYOUT)
-	cp $(FINAL_GDS) $(HANDOFF_LAYOUT)/$(TOP).gds
+	cp $(HANDOFF_GDS) $(HANDOFF_LAYOUT)/$(TOP).gds
 	$(VIEW_ENV) LYSSA_HANDOFF=$(abspath $(HANDOFF_LAYOUT)) LYSSA_PART=layout $(layout_views) \
 	  > $(HANDOFF_WORK)/layout.log 2>&1
 	$(VIEW_ENV) LYSSA_HANDOFF=$(abspath $(HANDOFF_LAYOUT)) LYSSA_PART=parasitics \
@@ -417,12 +424,14 @@ scan-shift: $(SCAN_DEF) $(VIEWS)/views.done
 # Sign-off
 # ===========================================================================
 
-# The whole sign-off run at both grades on the same layout, then the
-# project's own checks. Every step runs, and any failure fails the target.
-# SIGNOFF_ARGS=--record adds the run's figures to runs/signoff.csv.
+# The whole sign-off run at both grades on the same layout, the project's
+# own checks, and then the ECO's steps on that layout. Every step runs, and
+# any failure fails the target. SIGNOFF_ARGS=--record adds the run's figures
+# to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: gds
+signoff:
+	$(MAKE) --no-print-directory gds THREADS=$(BASE_THREADS)
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP)_83mhz.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -430,16 +439,20 @@ signoff: gds
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory eco-steps || status=1; \
 	exit $$status
 
 # ===========================================================================
-# Metal-only ECO on the spare cells of release 1.1
+# Metal-only ECO on the spare cells of release 1.2
 # ===========================================================================
 
 # The change is a patch to a copy of rtl/ under build/eco, and flow/eco.tcl
-# maps it onto the spare cells of a copy of the 1.1 routed database, whose
-# folder ECO_BASE names (6_final.odb, lyssa_cabac_final.def, NAMES.txt).
-# rtl/ and the base's scripts stay as they are.
+# maps it onto the spare cells of a copy of the routed base, whose folder
+# ECO_BASE names (6_final.odb, lyssa_cabac_final.def, NAMES.txt). rtl/ and
+# the base's scripts stay as they are. The router's result depends on its
+# thread count, so the base is built at the release's eight threads whatever
+# THREADS the ECO's own steps use.
+BASE_THREADS := 8
 ECO_BASE     ?= $(BUILD)/base
 ECO          := build/eco
 ECO_PATCH    := eco/error_seen.patch
@@ -456,12 +469,15 @@ ECO_GDS      := $(ECO)/$(TOP).gds
 ECO_ROUTED   := $(ECO)/$(TOP)_eco.v
 ECO_WORK     := $(abspath $(ECO)/orfs)
 ECO_RESULTS  := $(ECO_WORK)/results/sky130hd/$(TOP)/eco
+ECO_REPORTS  := $(ECO)/reports
+ECO_HANDOFF  := $(ECO)/handoff
 
 ECO_FLOW = mkdir -p $(ECO_WORK) && env LYSSA_BUILD=$(abspath $(BUILD)) \
   $(MAKE) --no-print-directory -C $(ECO_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(THREADS) $(FLOW_TOOLS)
 
-.PHONY: eco eco-rtl eco-synth eco-layout eco-equivalence eco-equivalence-negative eco-bench eco-signoff
+.PHONY: eco eco-steps eco-rtl eco-synth eco-layout eco-equivalence eco-equivalence-negative eco-bench eco-signoff
+.PHONY: eco-checks eco-handoff
 
 $(ECO)/rtl.done: $(ECO_PATCH) $(RTL_FILES) design.json $(GRADE_DESIGN) scripts/eco_design.py
 	rm -rf $(ECO_RTL)
@@ -481,8 +497,6 @@ $(ECO_NETLIST): $(ECO)/rtl.done $(VIEWS)/views.done $(FUNC_SDC) $(SDC_COMMON) to
 
 eco-synth: $(ECO_NETLIST)
 
-# The base is copied afresh on every run, and the ECO's DEF goes through
-# the flow's own GDS merge and the port copy of FINAL_GDS.
 # The base of this checkout: its routed database, DEF and spare cells
 $(BUILD)/base/NAMES.txt: $(FINAL_DEF)
 	mkdir -p $(@D)
@@ -490,15 +504,27 @@ $(BUILD)/base/NAMES.txt: $(FINAL_DEF)
 	grep -E '^ *- spare_[0-9]+_[a-z0-9_]+ sky130' $(FINAL_DEF) | awk '{ print $$2, $$3 }' > $@
 	test -s $@
 
+# The base is copied afresh on every run, and the ECO's DEF goes through
+# the flow's own GDS merge and the port copy of FINAL_GDS. The router may
+# change no net beyond those that the script lists as touched, and a list
+# without one of them must fail that comparison.
 eco-layout: $(VIEWS)/views.done $(ECO_BASE)/NAMES.txt
 	rm -rf $(ECO_START) $(ECO_LAYOUT) $(ECO_WORK)
 	mkdir -p $(ECO_START) $(ECO_LAYOUT) $(ECO_RESULTS) $(ECO_WORK)/logs/sky130hd/$(TOP)/eco
 	for file in 6_final.odb $(TOP)_final.def NAMES.txt; do \
 	  cp $(ECO_BASE)/$$file $(ECO_START)/ || exit 1; \
 	done
+	cd $(ECO_START) && md5sum $(TOP)_final.def 6_final.odb | tee base.md5
 	LYSSA_ECO_START=$(ECO_START)/6_final.odb LYSSA_ECO_NAMES=$(ECO_START)/NAMES.txt LYSSA_ECO_OUT=$(ECO_LAYOUT) \
+	  LYSSA_ECO_SDC=$(FUNC_SDC_75mhz) LYSSA_VIEWS=$(abspath $(VIEWS)) \
 	  $(layout_eco) 2>&1 | tee $(ECO_LAYOUT)/eco.log
 	cp $(ECO_LAYOUT)/$(TOP)_eco.def $(ECO_DEF)
+	python3 scripts/eco_nets.py $(ECO_START)/$(TOP)_final.def $(ECO_DEF) $(ECO_LAYOUT)/touched_nets.txt \
+	  | tee $(ECO_LAYOUT)/nets.rpt
+	tail -n +2 $(ECO_LAYOUT)/touched_nets.txt > $(ECO_LAYOUT)/touched_short.txt
+	! python3 scripts/eco_nets.py $(ECO_START)/$(TOP)_final.def $(ECO_DEF) $(ECO_LAYOUT)/touched_short.txt \
+	  > $(ECO_LAYOUT)/nets_negative.rpt 2>&1
+	tail -n 1 $(ECO_LAYOUT)/nets_negative.rpt
 	$(call layout_netlist,$(ECO_LAYOUT)/$(TOP)_eco.odb,$(ECO_ROUTED))
 	cp $(ECO_DEF) $(ECO_RESULTS)/6_final.def
 	$(ECO_FLOW) do-gds
@@ -547,16 +573,50 @@ eco-signoff:
 	signoff run signoff/$(TOP)_83mhz_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-# Every step in order from the routed base, which a clean clone builds
-# first; the first failure stops it.
-eco:
-	$(MAKE) --no-print-directory gds
+# The base's own checks on the ECO layout, then the new paths' slack at
+# both grades from the derated timing's parasitics
+eco-checks:
+	status=0; \
+	for target in check-trunk clock-report derated-timing; do \
+	  $(MAKE) --no-print-directory $$target CHECK_DEF=$(ECO_DEF) CHECK_REPORTS=$(ECO_REPORTS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(ECO_DEF) SCAN_WORK=$(ECO)/scan_shift || status=1; \
+	for pair in $(GRADE_SDCS); do \
+	  grade=$${pair%%:*}; sdc=$${pair#*:}; \
+	  LYSSA_DEF=$(ECO_DEF) LYSSA_SDC=$${sdc} LYSSA_SPEF=$(ECO_REPORTS)/derated_func_$${grade}.spef \
+	    LYSSA_USED=$(ECO_LAYOUT)/spares_used.txt $(OPEN_TOOL) scripts/eco_paths.tcl 2>&1 \
+	    | tee $(ECO_REPORTS)/paths_$${grade}.rpt || status=1; \
+	done; \
+	exit $$status
+
+# Hand-off views of the ECO layout at both grades, in a folder of their own
+# so that no base netlist or parasitics stand beside its GDS, with the spares
+# that the ECO used and those left unused, read back by the hand-off check
+eco-handoff:
+	rm -rf $(ECO_HANDOFF)
+	$(MAKE) --no-print-directory handoff-layout HANDOFF=$(ECO_HANDOFF) HANDOFF_DEF=$(ECO_DEF) HANDOFF_GDS=$(ECO_GDS)
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory handoff-grade-$$grade HANDOFF=$(ECO_HANDOFF) HANDOFF_DEF=$(ECO_DEF) \
+	    HANDOFF_GDS=$(ECO_GDS) || exit 1; \
+	done
+	cp $(ECO_LAYOUT)/spares_unused.txt $(ECO_LAYOUT)/spares_used.txt $(ECO_HANDOFF)/
+	$(MAKE) --no-print-directory handoff-check HANDOFF_IN=$(ECO_HANDOFF)
+
+# The ECO's steps in order on the base of this checkout; the first failure
+# stops them.
+eco-steps:
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco-layout
 	$(MAKE) --no-print-directory eco-equivalence
 	$(MAKE) --no-print-directory eco-equivalence-negative
 	$(MAKE) --no-print-directory eco-bench
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory eco-checks
+	$(MAKE) --no-print-directory eco-handoff
+
+eco:
+	$(MAKE) --no-print-directory gds THREADS=$(BASE_THREADS)
+	$(MAKE) --no-print-directory eco-steps
 
 # ===========================================================================
 # Function and CI
