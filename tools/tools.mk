@@ -47,6 +47,14 @@ layout_dump = LYSSA_ODB=$(1) LYSSA_DUMP=$(2) $(PNR_EXE) -exit -no_init -no_splas
 # routed database, which it reads and writes as the environment names them
 layout_eco = $(PNR_EXE) -exit -no_init -no_splash -threads $(THREADS) flow/eco.tcl
 
+# $(call layout_reach): base nets that an ECO may tap, with their load and
+# nearest spare cluster, as scripts/eco_reach.tcl reads the environment
+layout_reach = $(PNR_EXE) -exit -no_init -no_splash -threads $(THREADS) scripts/eco_reach.tcl
+
+# $(call layout_hold_classes): the worst hold path through each hold-repair
+# cell of a routed layout, as scripts/hold_classes.tcl reads the environment
+layout_hold_classes = $(PNR_EXE) -exit -no_init -no_splash -threads $(THREADS) scripts/hold_classes.tcl
+
 # $(call layout_views): hand-off views of the routed layout, one part a
 # session as scripts/handoff_views.tcl reads them from the environment
 layout_views = $(PNR_EXE) -exit -no_init -no_splash scripts/handoff_views.tcl
