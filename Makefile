@@ -252,6 +252,29 @@ decap-report:
 	mkdir -p $(BUILD)/reports
 	python3 scripts/decap_report.py $(FINAL_DEF) $(BUILD)/reports/decap | tee $(BUILD)/reports/decap.rpt
 
+# Hold-repair cells of one or two routed layouts, by the launch and capture
+# of the worst hold path through each, from the flow folders that
+# HOLD_LAYOUTS names; the second is compared with the first. Nothing is
+# built.
+HOLD_LAYOUTS ?= $(BUILD)
+HOLD_REPORTS := $(BUILD)/reports/hold_classes
+
+.PHONY: hold-classes
+hold-classes:
+	rm -rf $(HOLD_REPORTS)
+	mkdir -p $(HOLD_REPORTS)
+	folders=""; number=0; \
+	for layout in $(HOLD_LAYOUTS); do \
+	  number=$$((number + 1)); out=$(HOLD_REPORTS)/layout$$number; mkdir -p $$out; \
+	  LYSSA_RESULTS=$$(realpath -m $$layout)/orfs/results/sky130hd/$(TOP)/base \
+	  LYSSA_VIEWS=$(abspath $(VIEWS)) LYSSA_OUT=$$out \
+	    $(layout_hold_classes) > $$out/tool.log 2>&1 \
+	    || { reason=$$(grep -m 1 -E '^hold_classes:|^\[ERROR|^Error' $$out/tool.log | sed 's/^hold_classes: //'); \
+	         echo "hold-classes: $$layout: $${reason:-the layout tool failed} (log: $$out/tool.log)"; exit 1; }; \
+	  folders="$$folders $$out"; \
+	done; \
+	python3 scripts/hold_classes.py $$folders > $(HOLD_REPORTS)/tables.txt && cat $(HOLD_REPORTS)/tables.txt
+
 # ===========================================================================
 # Hand-off views
 # ===========================================================================
@@ -477,7 +500,7 @@ ECO_FLOW = mkdir -p $(ECO_WORK) && env LYSSA_BUILD=$(abspath $(BUILD)) \
   DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(THREADS) $(FLOW_TOOLS)
 
 .PHONY: eco eco-steps eco-rtl eco-synth eco-layout eco-equivalence eco-equivalence-negative eco-bench eco-signoff
-.PHONY: eco-checks eco-handoff
+.PHONY: eco-checks eco-handoff eco-reach
 
 $(ECO)/rtl.done: $(ECO_PATCH) $(RTL_FILES) design.json $(GRADE_DESIGN) scripts/eco_design.py
 	rm -rf $(ECO_RTL)
@@ -601,6 +624,16 @@ eco-handoff:
 	done
 	cp $(ECO_LAYOUT)/spares_unused.txt $(ECO_LAYOUT)/spares_used.txt $(ECO_HANDOFF)/
 	$(MAKE) --no-print-directory handoff-check HANDOFF_IN=$(ECO_HANDOFF)
+
+# Base nets that an ECO is likely to tap (the register block's outputs and
+# decode, the units' control state), each against the drive rule of the
+# specification with the wire to the farthest cell of its nearest cluster.
+# The figures are for the next base; no target depends on them.
+eco-reach: $(VIEWS)/views.done $(ECO_BASE)/NAMES.txt
+	mkdir -p $(ECO_REPORTS)
+	LYSSA_ECO_START=$(ECO_BASE)/6_final.odb LYSSA_ECO_SDC=$(FUNC_SDC_75mhz) LYSSA_VIEWS=$(abspath $(VIEWS)) \
+	  LYSSA_REACH=$(ECO_REPORTS)/reach.txt $(layout_reach) > $(ECO_REPORTS)/reach.log 2>&1
+	python3 scripts/eco_reach.py $(ECO_REPORTS)/reach.txt | tee $(ECO_REPORTS)/reach.rpt
 
 # The ECO's steps in order on the base of this checkout; the first failure
 # stops them.
