@@ -20,9 +20,11 @@ plan, S1 to S4 from writing the specification, C1 to C10 from reading the
 signed-off layout's records against the requirements before release 1.0, and
 D1 to D12 from reading release 1.0's power, cell and layout reports and from
 the plan of release 1.1, whose cases D8 to D12 were worked through the plan
-before its layout was built, and E1 to E11 from the plan of
+before its layout was built, E1 to E11 from the plan of
 release 1.2, the 83 MHz grade, whose cases E1 to E6 were worked through the
-plan before its layout was built, and from its layouts.
+plan before its layout was built, and from its layouts, and F1 to F8 from the
+plan of release 1.3, the metal-only ECO, whose cases F1 to F6 were worked
+through the plan before the ECO was built.
 
 .. list-table::
    :header-rows: 1
@@ -467,3 +469,76 @@ plan before its layout was built, and from its layouts.
        1.150 ns, and spare clusters at a 200 um pitch 1.046 ns. The ECO
        stays open (specification 14.6).
      - ``make eco`` sign-off of both variants, run 016 (SIGNOFF OPEN)
+   * - F1
+     - The select is fixed, and another new net (the mux output into
+       ``s_axil_rdata[31]`` or the flag's fan-out) becomes the long wire from
+       a weak spare.
+     - serious
+     - The spares stand together in one cluster 38 um from the
+       ``s_axil_rdata[31]`` flop, so the mux2_2 and dfrtp_2 outputs run about
+       40 um. The layout script reports every touched net's slew at ss and
+       stops on one over its limit (specification 15.2).
+     - ``make eco-layout`` (``eco_nets.rpt``) and sign-off electrical of
+       both variants, run 017
+   * - F2
+     - The flag's clock leaf is routed again by the ECO, and a trunk link off
+       the rule, an insertion over 3.5 ns or a clock net over 0.5 ns goes
+       unseen, because the own checks read the base's DEF.
+     - serious
+     - The trunk check, clock report, derated timing and scan shift run on
+       the ECO's DEF as well, as pass conditions of ``make signoff``. The
+       leaf is taken by its margin to the insertion and skew window, and its
+       slew is held to 0.5 ns by the layout script.
+     - ``make eco-checks``, run 017
+   * - F3
+     - The base is rebuilt at another thread count or from changed scripts:
+       the frozen check compares the ECO with that base and passes, yet the
+       mask set differs from release 1.2's.
+     - serious
+     - The base is built at eight threads whatever ``THREADS`` is, and
+       ``eco-layout`` prints the MD5 sums of the base's DEF and database;
+       the run record compares them with run 016's and lists the diff on the
+       base's files against 82640b5.
+     - run 017 (MD5 equal to run 016's)
+   * - F4
+     - The chip's equivalence check or test program runs against the
+       release 1.2 RTL and patterns: a mismatch at ``s_axil_rdata[31]``, or
+       good dies failing on a flag set during shift.
+     - serious
+     - The integration notes (section 11) name the patched RTL as the
+       reference, the unused spares by name, and patterns from the ECO
+       netlist with the flag as an unknown source.
+     - integration notes, section 11; ``make eco-equivalence``, run 017
+   * - F5
+     - The ECO is fixed by a tie, fill, decap or diode change or by a resized
+       cell, which is not metal-only.
+     - serious
+     - ``scripts/eco_nets.py`` fails on any component, pin or supply net that
+       differs from the base, and on a routed net outside the touched list;
+       a list short of one touched net is seen to fail in every run.
+     - ``make eco-layout``, run 017
+   * - F6
+     - The ECO is signed off at one grade only, or with the electrical rows
+       still in ``signoff/pending``.
+     - serious
+     - ``make signoff`` runs both ECO sign-offs and fails if either fails;
+       the rows left the pending list, and the sign-off command fails a row
+       under which nothing fails.
+     - ``make signoff``, run 017
+   * - F7
+     - Hold repair grew from 1,448 to 1,753 cells with no traced cause, so
+       the next base could grow it again.
+     - moderate
+     - Traced by path class: 307 more cells on transfers across taps, whose
+       clock paths share nothing below the pin, and 79 at the output ports
+       behind the skid register (specification 15.4). Not changed in this
+       release, whose base is fixed.
+     - ``make hold-classes``, run 017
+   * - F8
+     - A spare rule by distance alone lets a base net that an ECO must tap
+       miss the slew limit over a wire that the rule allows.
+     - moderate
+     - A drive rule for the next base, with cluster placement and cell mix
+       (specification 15.5); the release 1.2 base misses it on 22 of the
+       register half's 475 nets.
+     - ``make eco-reach``, run 017

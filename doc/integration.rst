@@ -221,9 +221,8 @@ SRAM timing                 estimates on typical-only views, at both grades (sec
 Power and IR drop           estimates on typical-only SRAM views, at both grades (section 6)
 Mutant survivors            two in the release's draw (specification, section 11.9); the ECO
                             variant's draw found a third, in the packer's input skid
-ECO rehearsal               built and proved on the release base, but not signed off at either
-                            grade: one spare net breaks the 1.0 ns slew limit (specification,
-                            section 14.6)
+Hold repair                 1,753 cells, traced by path class but not reduced, since the base
+                            of release 1.3 is fixed (specification, section 15.4)
 =========================== ===================================================================
 
 9 Hand-off views
@@ -373,7 +372,7 @@ SPEF, and a folder with the max and min SPEF files swapped.
 10 Spare cells, decap and ECO
 =============================
 
-The base layers of release 1.1 carry clusters of spare cells over the logic,
+The base layers of releases 1.1 and 1.2 carry clusters of spare cells over the logic,
 every logic cell within 250 um of one, for fixes in metal and via layers
 alone. Each cluster holds two nand2, two nor2, two inv, a mux2, an a21oi, an
 o21ai, an xor2, a dfrtp, a clkbuf_4 and two diode_2 cells, with their inputs
@@ -383,7 +382,7 @@ named ``spare_NN_*``; they are on no scan chain, and a chip-level equivalence
 check lets them off by name. A metal-only change is made as ``make eco``
 shows on a copy of the routed database, and is signed off as a variant of the
 block with the same limits (the ECO notes, "Lyssa-CABAC ECO: CONFIG Error
-Flag").
+Flag"). Release 1.3 carries one such change (section 11).
 
 The free rows hold decap cells between VPWR and VGND, 8.58 nF in all at the
 typical corner (specification, section 8.1). They add no signal pin and no
@@ -393,3 +392,60 @@ The register banks of the core run on clock gates whose test enable is
 ``scan_en``, so the chip's scan mode must hold ``scan_en`` at 1 while it
 shifts, as before. The block's clock insertion delay and skew are given in
 the specification, section 7.5.
+
+11 Release 1.3: the CONFIG flag ECO
+===================================
+
+Release 1.3 is the release 1.2 block with the CONFIG flag of the ECO notes,
+"Lyssa-CABAC ECO: CONFIG Error Flag", made in metal and via layers alone. The
+base layers, the outline, the pins and the pin order are those of release 1.2
+(specification, section 15.1). What changes for the chip is listed in the
+following table.
+
+=========================== ================================================================
+Item                        Change
+=========================== ================================================================
+register                    CONFIG (0x004) bit 31 reads ERROR_SEEN, which is set by the
+                            first SLVERR response on either channel and cleared only by
+                            ``axil_rst_n``; bits 30:0 are unchanged
+GDS                         metal and via layers of the routed nets that the ECO touched;
+                            base layers unchanged
+netlist                     seven spare cells connected to 16 nets; no cell added,
+                            removed or resized
+SPEF and timing models      written again from the ECO layout at both grades
+LEF, pin order, SDCs        the same as release 1.2
+=========================== ================================================================
+
+11.1 Views
+----------
+
+``make eco-handoff`` writes the views of both grades from the ECO layout into
+``build/eco/handoff/75mhz/`` and ``build/eco/handoff/83mhz/``, with the files
+of section 9, and reads them back by the same hand-off check. No netlist or
+SPEF of the base stands beside the ECO's GDS there. The folder also holds
+``spares_used.txt`` and ``spares_unused.txt``.
+
+11.2 Equivalence
+----------------
+
+The RTL reference for the chip's equivalence check is the patched RTL that
+``make eco-rtl`` writes to ``build/eco/rtl``, which is ``rtl/`` with
+``eco/error_seen.patch`` applied. Against the release 1.2 RTL the check must
+fail at ``s_axil_rdata[31]``. The unused spare cells are let off by their
+names, listed in ``spares_unused.txt`` (938 cells). A pattern such as
+``spare_*`` would also let off the seven cells that now carry the flag, so
+the flag would go unchecked.
+
+11.3 Manufacturing test
+-----------------------
+
+The flag flop is a spare ``dfrtp`` on no scan chain. In mode shift
+``scan_mode`` holds the register reset inactive, and the flag's next state
+follows ``s_axil_bresp[1]`` and ``s_axil_rresp[1]``, which are chain flops, so
+the flag can set during any shift and then stays set. It reaches a capture
+only at the data input of ``s_axil_rdata[31]``, through the spare mux, in a
+capture cycle in which the chain state makes the CONFIG read select high.
+Patterns must be generated from the ECO netlist with the flag as a source of
+unknown values, and the capture of ``s_axil_rdata[31]`` masked where the
+select is high. Patterns of release 1.2 would fail good dies there. The ECO's
+own cells are not covered by scan; the ECO testbench covers their function.

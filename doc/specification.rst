@@ -2493,8 +2493,9 @@ agree with that library.
 ======================
 
 The spare cells of section 6.7 take 960 of the 51,201 placed cells, 1.9% (run 014). A
-metal-only change on them is rehearsed once for the release record, on a copy
-of the routed database that is never released. The change, its patch, bench,
+metal-only change on them was rehearsed for the records of releases 1.1 and
+1.2, on a copy of the routed database, and release 1.3 carries it (section
+15). The change, its patch, bench,
 layout script, proof and sign-off are described in the ECO notes, "Lyssa-CABAC
 ECO: CONFIG Error Flag", and built by ``make eco``. The patch adds a sticky
 flag of refused AXI4-Lite accesses at CONFIG bit 31, which the release
@@ -2777,5 +2778,231 @@ slew limit. The record
 check failed because the ECO's figures of release 1.1 stood in the record.
 The slew of both variants is listed in ``signoff/pending``, with which both
 sign-off runs, made again with ``--record``, end SIGNOFF OPEN with 29 checks
-passed and write the ECO's figures of release 1.2 to the record. The ECO
-stays open, with this cause, in the README.
+passed and write the ECO's figures of release 1.2 to the record. Release
+1.3 maps the ECO again at the cause, so that no long wire hangs on a weak
+driver of the base (section 15).
+
+15 Release 1.3: the CONFIG flag ECO
+===================================
+
+Release 1.3 is the release 1.2 layout with the CONFIG flag of the ECO notes
+carried in metal and via layers alone. Its base layers are those of release
+1.2, fixed as a mask set is, and it is signed off at both grades as the
+variants ``lyssa_cabac-eco`` and ``lyssa_cabac_83mhz-eco`` of the block.
+
+15.1 Base
+---------
+
+The base is the routed layout of release 1.2, built by ``make`` from the same
+RTL, constraints, design files, flow settings and scripts. The router's
+result depends on its thread count, so ``make eco`` and ``make signoff`` build
+the base at eight threads, the release's count, whatever ``THREADS`` the ECO's
+own steps use. No file that builds the base changed after commit 82640b5; the
+run record lists the diff on those paths. The MD5 sum of the routed DEF that
+the ECO starts from is 55f1540bb408d7d795d6d80fb7deb05a in run 017 and in the release 1.2 build of
+run 016, so the ECO lies on the release's mask set.
+
+``scripts/eco_nets.py`` compares the ECO's DEF with its base statement by
+statement. Components, pins and supply nets are equal in run 017, so no spare,
+tie, decap, diode or fill cell was added, moved or resized, and no base cell
+was resized. 16 nets differ, nine changed and seven new, each of them in the
+layout script's list of touched nets.
+
+15.2 Mapping
+------------
+
+The release 1.2 mapping took the mux select from the CONFIG read select of
+the base, a nor3b_2 that drives the a221o of ``s_axil_rdata[1]`` 35 um away.
+The nearest spare cluster stands 125 um north of it, at the top edge of the
+core, so the net gained 208 um of wire and rose in 1.274 ns at the slow
+corner. A nor3b_2 pulls up through three p-channel devices in series; its
+table reaches 1.0 ns at 35.7 fF. The release 1.3 mapping builds the select
+again in two spare gates of that cluster from the nor3b's three inputs, whose
+inv_1, nand2_1 and inv_1 drivers reach 1.0 ns at 81.7, 62.9 and 81.7 fF. The
+ECO notes give the mapping, the clock leaf and the figures of both mappings.
+The touched data nets and the clock leaf are given in the following table,
+for run 017 at the slow corner. The layout tool's figures come from its own
+extraction with the kit's max rules (``eco_nets.rpt``); the last column times
+the same nets with the slow-corner SPEF of the ``lyssa_cabac-eco`` sign-off
+run. Sign-off's electrical check found no pin over its limit.
+
+============================ ========= ======== ======= ============ ============
+Net                          Driver    Wire um  Load fF Slew, layout Slew, sign-
+                                                        tool, ns     off SPEF, ns
+============================ ========= ======== ======= ============ ============
+``_07932_`` (nor3b input A)  inv_1     210.1    49.5    0.610        0.661
+``_07958_`` (nor3b input B)  nand2_1   204.1    43.6    0.688        0.707
+``_07959_`` (nor3b C_N)      inv_1     196.8    39.6    0.491        0.513
+``_07993_`` (old data)       a22o_1    141.7    22.2    0.352        0.369
+``s_axil_bresp[1]``          sdfrtp_1  94.5     29.5    0.399        0.360
+``s_axil_rresp[1]``          sdfrtp_1  78.6     26.4    0.360        0.328
+``eco_error_seen`` (flag)    dfrtp_2   39.5     14.4    0.150        0.142
+``eco_config_31`` (mux out)  mux2_2    40.5     9.3     0.122        0.119
+axil_clk leaf 5 (limit 0.5)  clkinv_16 337.4    122.5   0.141        0.130
+============================ ========= ======== ======= ============ ============
+
+The nor3b's own net (``_07962_``) carries its base load again and reads
+0.340 ns with the sign-off SPEF, against 1.274 ns in run 016.
+
+15.3 Results
+------------
+
+The results of run 017 are given in the following table. The setup and hold
+figures of the new paths come from ``scripts/eco_paths.tcl`` with the derated
+timing's parasitics and derates.
+
+=================================== ============================= =============================
+Step or figure                      75 MHz (``lyssa_cabac-eco``)  83 MHz (``lyssa_cabac_83mhz-eco``)
+=================================== ============================= =============================
+sign-off verdict                    SIGNOFF PASS, 30 checks       SIGNOFF PASS, 30 checks
+frozen base layers, pins, outline   0 changes each                0 changes each
+cells added, moved, resized         none, and none removed; 16    the same
+                                    nets routed again
+spares taken                        spare_40: dfrtp_2, 2 nor2_2,  the same
+                                    inv_2, 2 nand2_2, mux2_2;
+                                    938 of 945 left
+setup slack, ss, func and shift     +0.741 ns, +0.741 ns          +0.229 ns, +0.741 ns
+hold slack, ff                      +0.100 ns                     +0.100 ns
+flag D input, setup ss / hold ff    +24.478 / +0.265 ns           +21.812 / +0.265 ns
+flag reset, recovery / removal      +24.727 / +0.247 ns           +22.061 / +0.247 ns
+mux into ``s_axil_rdata[31]``       +6.243 / +0.389 ns            +4.910 / +0.389 ns
+flag clock arrival, ss              2.955 ns (axil_clk sinks      the same
+                                    2.931 to 2.975 ns)
+axil_clk leaf 5 load                120.0 fF before, 122.5 fF     the same
+                                    after (layout tool)
+derated setup, hold, own            +0.752, +0.128 ns             +0.225, +0.128 ns
+derated shift, own                  +0.752, +0.128 ns             the same
+clock report, own                   3.443 ns, skew 0.634 ns       the same
+trunk rule, both clocks             none off the rule             the same
+scan shift, routed ECO netlist      8 of 8 chains                 the same
+proof against the patched RTL       equivalent                    the same
+proof, mux inputs swapped           not equivalent                the same
+ECO bench                           passes on the patched RTL and the same
+                                    the routed netlist, fails on
+                                    the unpatched RTL
+power, IR drop                      95.22 mW, 0.127%              106.23 mW, 0.142%
+hand-off views read back            10 of 10 items pass           10 of 10 items pass
+=================================== ============================= =============================
+
+The flag's paths run on axil_clk, at half the core clock, so their setup
+slack is large; their hold slack at the fast corner is above the block's
++0.100 ns. The flag adds one sink to leaf 5 and arrives inside the spread of
+the other axil_clk flops, so the insertion and skew of the base stand.
+
+15.4 Hold repair by path class
+------------------------------
+
+The hold repair of release 1.2 carries 1,753 cells against 1,448 in the
+rebuilt release 1.1 layout, which earlier counts gave as 1,447. Each cell was
+classed by the launch and capture of the worst hold path through it, at the
+fast corner with placement parasitics and the flow's own resolved SDC, by
+``make hold-classes`` (run 017). A reading by hand with the routed SPEF in
+place of the estimate left 1,736 of 1,753 cells in the same class. The
+classes are
+given in the following table, with the mean clock arrival difference
+(capture late less launch early, with the common-path credit) and the mean
+path delay before repair, which leaves out the hold cells' own delay and is
+an estimate.
+
+======================== ======= ======= ============ ============ ============ ============
+Class                    1.1     1.2     Arrival      Arrival      Path before  Path before
+                         cells   cells   diff., 1.1   diff., 1.2   repair, 1.1  repair, 1.2
+======================== ======= ======= ============ ============ ============ ============
+across taps              897     1,204   0.237 ns     0.199 ns     0.309 ns     0.302 ns
+scan shift               194     204     0.208 ns     0.212 ns     0.279 ns     0.290 ns
+gated to gated, one tap  136     117     0.095 ns     0.147 ns     0.223 ns     0.293 ns
+to output port           0       79      -            0.171 ns     -            0.338 ns
+across clocks            75      58      0.312 ns     0.288 ns     0.322 ns     0.336 ns
+from input port          87      56      0.304 ns     0.273 ns     0.347 ns     0.355 ns
+SRAM launch or capture   56      31      0.205 ns     0.173 ns     0.331 ns     0.214 ns
+free to free, one tap    3       4       0.051 ns     0.044 ns     0.231 ns     0.229 ns
+total                    1,448   1,753
+======================== ======= ======= ============ ============ ============ ============
+
+Across taps, 472 of the release 1.2 cells lie on paths from a free to a gated
+branch, 300 from a gated to a free branch and 432 between gated branches of
+different taps (271, 408 and 218 in release 1.1).
+
+No class is free to gated or gated to free within one tap, since a free tap
+drives no clock gate and a bank tap drives only gates; those paths fall
+under the taps that they cross. The class that grew is the one across taps,
+by 307 cells, and a class to output ports appeared with 79. The arrival
+difference across taps fell from 0.237 to 0.199 ns, so no tap arrives later
+than before. That difference is almost all derate: the early and late
+derates act on about 1.3 ns of clock path that launch and capture do not
+share, since the gated roots hang on the pin's net and share nothing below it
+with a free tap or another root (1,083 of the 1,204 cells get no common-path
+credit). The growth comes from more short transfers whose ends sit under
+different taps. The trunk script joins each bank gate to the nearest
+cluster centre, and those centres moved with the new placement, so that
+four wide transfers which stayed inside one bank tap in release 1.1
+(``entry_map`` to ``el_map``, ``entry_word`` to ``el_word``, ``operand_data``
+through ``record_tail``, ``cur_mvd`` to ``top_right``) now cross two, with 310
+cells against 90. The output class comes from the skid register of section
+14.2: ``head_data`` sits on free tap 1 and is timed against a window flop on a
+gated branch as the port's reference, with only the pin's net in common. The
+12.0 ns constraints cannot be told apart from the flow's changes in these
+figures, since the period enters no hold check; they act only through
+placement and sizing. The repair after global routing began at a hold slack
+of +0.023 ns and added 815 cells to reach its 0.15 ns margin. The
+common-path, transfer and slack figures of this paragraph come from a
+reading by hand of the same paths in run 017; the target writes the table
+and the split by stage alone.
+
+Three changes are expected to cut the hold repair of the next base; none
+of them has been tried, and this release makes none: the gated roots branched from the free trunk below its
+hub, which would credit back about 0.1 ns of derate on the paths across
+taps; bank gates joined to taps by the register groups that they exchange
+data with, rather than by distance alone, which would keep the four split
+transfers inside one tap; and the margin of the repair after global routing
+set against the sign-off hold slack (+0.100 ns) rather than 0.15 ns.
+
+15.5 ECO rules of the next base
+-------------------------------
+
+The release 1.2 base met the spare-cell rule of section 6.7, every logic cell
+within 250 um of a cluster, and its ECO still missed the slew limit, because
+distance alone does not bound a slew. The trial base of section 14.6 put the
+mux 99.5 um from the ECO's loads and still rose in 1.046 ns. The next base
+follows three rules.
+
+Drive. Each base net that an ECO is likely to tap must meet 1.0 ns at the slow
+corner with the kit's max rules, carrying its base load plus the wire to the
+farthest cell of its nearest cluster at 0.19 fF/um and one spare input pin.
+Those nets are the register block's flop outputs, the decode within three
+gates of its flops' data and enable pins, and the control state of the units
+(flops named for state, valid or busy). ``make eco-reach`` judges a base
+against the rule. On the release 1.2 base (run 017) it gives the figures of
+the following table.
+
+=========================================== ====== ===========
+Nets                                        Count  Over 1.0 ns
+=========================================== ====== ===========
+register half, flop outputs                 109    0
+register half, decode                       366    22
+core half of the register block, outputs    74     0
+core half of the register block, decode     1,009  317
+units' control state                        3,746  312
+=========================================== ====== ===========
+
+The CONFIG read select is among the 22 (1.478 ns by the rule, 1.274 ns as
+routed to the nearer mux in run 016); the nor3b's inputs that the release 1.3
+ECO taps are not.
+
+The nets over the limit are driven by o21ai_0, nor2_1, nor3_1, nor3b, a21oi_1
+and similar cells, whose tables reach 1.0 ns at 12 to 36 fF, with 150 to
+240 um to the farthest cell of a cluster. Two measures would meet the rule,
+and neither has been tried: a maximum capacitance of about 30 fF on the
+register block's decode in synthesis and repair, or no cell weaker than
+nand2_1 there.
+
+Placement. The register block sits in the north-east corner, with the read
+decode about 125 um south of the top edge. Clusters stand on a 300 um grid
+and keep 60 um from the clock pins, which left the nearest one at the top
+edge, beyond the block. The next base puts one cluster inside the register
+block's outline, within 50 um of the read decode, in addition to the grid.
+
+Cell mix. The release 1.3 ECO took seven of the cluster's fifteen cells,
+both nand2 and both nor2 among them. A cluster for the register block holds
+three nand2, three nor2, two inv, two mux2 and a buf_4 besides its flop,
+so that a second register change and a repeater fit in it.

@@ -92,14 +92,13 @@ and nand2_1 that feed it give 0.56 and 0.72 ns into the same load. The
 mappings tried are given in the following table, with the layout tool's
 extraction (kit max rules) and timing at ss_100C_1v60.
 
-========================= =========================== ======== ======= ========
-Mapping                   Longest touched data net     Length   Load    Slew
-========================= =========================== ======== ======= ========
-mux select from the nor3b ``_07962_`` (nor3b_2)        234 um   43.9 fF 1.189 ns
-(run 016)
-select rebuilt from the   ``_07932_`` (inv_1)          210 um   49.5 fF 0.610 ns
-nor3b's inputs (kept)     ``_07958_`` (nand2_1)        204 um   43.6 fF 0.688 ns
-========================= =========================== ======== ======= ========
+================================ ========================= ======= ======= ========
+Mapping                          Longest touched data nets Length  Load    Slew
+================================ ========================= ======= ======= ========
+select from the nor3b, run 016   ``_07962_`` (nor3b_2)     234 um  43.9 fF 1.189 ns
+select rebuilt, run 017 (kept)   ``_07958_`` (nand2_1)     204 um  43.6 fF 0.688 ns
+                                 ``_07932_`` (inv_1)       210 um  49.5 fF 0.610 ns
+================================ ========================= ======= ======= ========
 
 Sign-off read the first mapping's select at 1.274 ns (run 016). Two further
 attempts on that mapping, the select routed at twice and four times the least
