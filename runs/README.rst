@@ -29,6 +29,7 @@ Run   Stage reached   WNS     TNS    Hold   Overflow   DRC       Area (um2)
 014   sign-off        +0.557  0      +0.127 0          0         2,546,931
 015   slack, power    +0.161  0      +0.115 0          n/a       n/a
 016   sign-off        +0.231  0      +0.100 0          0         2,545,417
+017   sign-off, ECO   +0.229  0      +0.100 0          0         2,545,417
 ===== =============== ======= ====== ====== ========== ========= ============
 
 Area is the instances' area (cells and macros) in run 001, and cell area after
@@ -65,3 +66,6 @@ Run 016 is the release run of release 1.2: ``make signoff`` of both grades,
 ``make eco`` and ``.ci/run`` from clean clones. Its slack is that of the
 83 MHz grade (the 75 MHz grade gave +0.744 ns on the same layout), and its
 ECO failed sign-off at both grades.
+Run 017 is the release run of release 1.3: ``make signoff`` of the base and
+of the metal-only ECO at both grades from a clean clone, and ``.ci/run``.
+Its slack is that of the ECO's 83 MHz variant (+0.741 ns at 75 MHz).

@@ -19,14 +19,14 @@ lyssa_cabac-eco,core_area_um2,5.62575e+06
 lyssa_cabac-eco,die_area_um2,5.72859e+06
 lyssa_cabac-eco,excepted_endpoints,8
 lyssa_cabac-eco,exceptions,10
-lyssa_cabac-eco,hold_slack_ns,0.100188
+lyssa_cabac-eco,hold_slack_ns,0.100197
 lyssa_cabac-eco,max_delays_ns,5
 lyssa_cabac-eco,period_ns,13.333
-lyssa_cabac-eco,power_mw,95.2157
-lyssa_cabac-eco,setup_slack_ns,0.741635
+lyssa_cabac-eco,power_mw,95.2161
+lyssa_cabac-eco,setup_slack_ns,0.740993
 lyssa_cabac-eco,synth_cells,41683
 lyssa_cabac-eco,timed_endpoints,48351
-lyssa_cabac-eco,wire_length_um,3.88911e+06
+lyssa_cabac-eco,wire_length_um,3.88945e+06
 lyssa_cabac_83mhz,bench_bins_per_cycle,1.919
 lyssa_cabac_83mhz,cell_area_um2,619291
 lyssa_cabac_83mhz,core_area_um2,5.62575e+06
@@ -47,11 +47,11 @@ lyssa_cabac_83mhz-eco,core_area_um2,5.62575e+06
 lyssa_cabac_83mhz-eco,die_area_um2,5.72859e+06
 lyssa_cabac_83mhz-eco,excepted_endpoints,8
 lyssa_cabac_83mhz-eco,exceptions,10
-lyssa_cabac_83mhz-eco,hold_slack_ns,0.100188
+lyssa_cabac_83mhz-eco,hold_slack_ns,0.100197
 lyssa_cabac_83mhz-eco,max_delays_ns,5
 lyssa_cabac_83mhz-eco,period_ns,12
-lyssa_cabac_83mhz-eco,power_mw,106.225
-lyssa_cabac_83mhz-eco,setup_slack_ns,0.228813
+lyssa_cabac_83mhz-eco,power_mw,106.226
+lyssa_cabac_83mhz-eco,setup_slack_ns,0.228968
 lyssa_cabac_83mhz-eco,synth_cells,41683
 lyssa_cabac_83mhz-eco,timed_endpoints,48351
-lyssa_cabac_83mhz-eco,wire_length_um,3.88911e+06
+lyssa_cabac_83mhz-eco,wire_length_um,3.88945e+06
