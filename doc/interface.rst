@@ -313,7 +313,8 @@ table.
 Address         Name                      Access   Contents
 =============== ========================= ======== ================================
 0x0000          ID                        RO       0x4C594341
-0x0004          CONFIG                    RO       3:0 BYPASS_BINS
+0x0004          CONFIG                    RO       3:0 BYPASS_BINS; 31 ERROR_SEEN
+                                                   in release 1.3
 0x0008          STATUS                    RO, core see 5.2
 0x000C          SCRATCH                   RW       32 bits, cleared by axil_rst_n
 0x0010          COUNT_REGULAR             RO, core regular bins coded
@@ -335,6 +336,13 @@ the m,n tables, and are ignored by COUNT_CLEAR.
 Word w of an m,n table holds the values of ctxIdx 2w and 2w+1 as four signed
 bytes: m(2w) in bits 7:0, n(2w) in bits 15:8, m(2w+1) in bits 23:16 and
 n(2w+1) in bits 31:24. The tables keep their contents through both resets.
+
+Release 1.3 adds CONFIG bit 31, ERROR_SEEN, by a metal-only ECO on release
+1.2, whose RTL in ``rtl/`` reads that bit as 0. The bit reads 1 from the
+axil_clk cycle after the first response with SLVERR on either channel, and
+stays 1 through later OKAY responses and core resets until ``axil_rst_n``
+clears it. The ECO notes, "Lyssa-CABAC ECO: CONFIG Error Flag", give the
+patch and its testbench.
 
 5.2 STATUS
 ----------
