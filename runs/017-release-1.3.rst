@@ -170,7 +170,9 @@ stopped on an unread line.
 ====
 
 ``.ci/run`` on a clean clone of commit 73be6c1, with an empty HOME, ended
-``ci: 18 passed, 0 failed`` in 16 minutes 50 seconds.
+``ci: 18 passed, 0 failed`` in 16 minutes 50 seconds. A clean clone of
+commit 181a060, with the release documents and this record, gave the same in
+14 minutes 23 seconds.
 
 7 Not run
 =========
