@@ -4,6 +4,8 @@
 # ---------------------------------------------------------------------------
 #
 # tools/four_state.sh WORK_DIR ["PLUSARGS" ..]
+#
+# LYSSA_DESIGN names the design file whose RTL runs (design.json).
 
 set -u
 
@@ -20,7 +22,7 @@ mkdir -p "$work"
 rm -f "$work"/*.log "$work"/files.f "$work"/monitor.sv
 
 # file list: RTL, SRAM models, bench
-python3 - design.json > "$work/files.f" <<'LIST' || exit 1
+python3 - "${LYSSA_DESIGN:-design.json}" > "$work/files.f" <<'LIST' || exit 1
 import json, sys
 design = json.load(open(sys.argv[1]))
 for path in design["files"]:

@@ -67,6 +67,9 @@ layout_views = $(PNR_EXE) -exit -no_init -no_splash scripts/handoff_views.tcl
 equivalence = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) EQUIV_THREADS=$(THREADS) \
   tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5)
 
+# $(call equivalence_log,WORK_DIR): the checker's own log in a work folder
+equivalence_log = $(1)/eqcheck.log
+
 # ===========================================================================
 # Simulation
 # ===========================================================================
