@@ -9,6 +9,16 @@
 # over its reserve, with the neighbours' routes kept as they were. The whole
 # repaired design is therefore routed again from the start. Without
 # -allow_congestion the route fails on any overflow that it cannot clear.
+# The compact derivative sizes the register half's drivers to the ECO drive
+# rule once more here: the hold repair's delay cells on the register inputs
+# broke the rule at up to 1.16 ns (run 025).
+if {[info exists ::env(LYSSA_DRIVE_RULE)]} {
+  set block [ord::get_db_block]
+  set drive_stage routed
+  source $::env(LYSSA_ROOT)/flow/drive_rule.tcl
+  detailed_placement
+}
+
 global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
 

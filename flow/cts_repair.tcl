@@ -493,6 +493,13 @@ foreach tap [dict keys $means] n $steps {
   set driver [driver_of [$block findNet $tap]]
   set feed [driver_of [[$driver findITerm A] getNet]]
   lassign [box_centre [$feed getBBox]] x y
+  # In the compact derivative (LYSSA_PAD_AT_TAP) the cells stand by the tap
+  # driver instead: by a feed 900 um away, the last cell's net ran the
+  # whole way through the crowded corridor east of the FIFO, mostly on met1
+  # (run 024).
+  if {[info exists ::env(LYSSA_PAD_AT_TAP)] && $::env(LYSSA_PAD_AT_TAP)} {
+    lassign [box_centre [$driver getBBox]] x y
+  }
   set added [pad [$driver getName] A clk [expr {$n * $step}] $x [expr {$y + 6.0}] \
     [$driver getName]_pad $::env(LYSSA_BALANCE_END)]
   incr balance_cells [llength $added]
@@ -524,6 +531,64 @@ if {$clk_mean - $register_mean > $::env(LYSSA_BALANCE_TOLERANCE)} {
 }
 
 # ===========================================================================
+# Skew window
+# ===========================================================================
+
+# In the compact derivative (LYSSA_SKEW_WINDOW) the balance above leaves
+# the flops spread over 0.80 to 0.96 ns (runs 025, 026 and 029): small gates of
+# the input stage come early and far gates late, in steps that the taps'
+# whole steps cannot follow. Each clock driver whose earliest flop lies more
+# than the window before the latest flop of either clock gets delay cells
+# ahead of its input, beside it, that bring it to the middle of the window:
+# to its edge, a difference of 0.1 ns took no cell, since one clkbuf_8
+# beside a driver adds more (runs 030 and 031). The latest flop, and so the
+# insertion delay, stays.
+if {[info exists ::env(LYSSA_SKEW_WINDOW)]} {
+  set window $::env(LYSSA_SKEW_WINDOW)
+  set groups [dict create]
+  set latest 0.0
+  # flops of both clocks, and the SRAMs' clock pins on their leaf copies
+  set sram_pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[string match clk* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend sram_pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  foreach {port clock} {clk clk axil_clk axil_clk} {
+    set pins [flop_pins [[$block findBTerm $port] getNet]]
+    if {$port eq "clk"} { lappend pins {*}$sram_pins }
+    foreach pin $pins {
+      set time [arrival $pin $clock]
+      set latest [expr {max($latest, $time)}]
+      lassign [split $pin /] inst_name pin_name
+      set driver [driver_of [[[$block findInst $inst_name] findITerm $pin_name] getNet]]
+      if {$driver eq ""} continue
+      set key [list [$driver getName] $clock]
+      if {![dict exists $groups $key] || $time < [dict get $groups $key]} {
+        dict set groups $key $time
+      }
+    }
+  }
+  set trimmed 0
+  set trim_cells 0
+  dict for {key earliest} $groups {
+    lassign $key name clock
+    if {$latest - $window - $earliest <= $::env(LYSSA_BALANCE_TOLERANCE)} continue
+    set driver [$block findInst $name]
+    set pin [expr {[string match *dlclkp* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    lassign [box_centre [$driver getBBox]] x y
+    set added [pad $name $pin $clock [expr {$latest - $window / 2 - $earliest}] $x $y skew_pad_$trimmed "" ""]
+    incr trim_cells [llength $added]
+    incr trimmed
+  }
+  puts [format "cts_repair: latest flop at %.3f ns, %d of %d clock drivers brought within %.2f ns of it by %d cells" \
+    $latest $trimmed [dict size $groups] $window $trim_cells]
+}
+
+# ===========================================================================
 # Repair
 # ===========================================================================
 
@@ -538,7 +603,12 @@ repair_timing -setup -setup_margin 0 -sequence sizeup,swap -repair_tns 100 \
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -match_cell_footprint -verbose
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+# The compact derivative (LYSSA_CTS_HOLD_MARGIN) repairs hold here only to
+# its own smaller margin and leaves the rest to the repair after global
+# routing, whose parasitics are nearer sign-off's: at the full margin here,
+# 507 of its 1,381 hold cells came from this estimate (run 025).
+set cts_hold_margin [expr {[info exists ::env(LYSSA_CTS_HOLD_MARGIN)] ? $::env(LYSSA_CTS_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+repair_timing -hold -hold_margin $cts_hold_margin -match_cell_footprint -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

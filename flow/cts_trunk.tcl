@@ -4,7 +4,7 @@
 
 # Hooks run inside a procedure: what the procedures below and the tree's
 # second hook share is global.
-global lyssa_sram_clocks lyssa_trunk lyssa_taps lyssa_register_tap trunk_cells inverter reach split
+global lyssa_sram_clocks lyssa_trunk lyssa_taps lyssa_register_tap trunk_cells inverter reach split trunk_macros
 
 source $::env(LYSSA_ROOT)/flow/place.tcl
 
@@ -168,6 +168,13 @@ for {set round 0} {$round < 20} {incr round} {
 # stage, two or more stages before the others, which makes up for the
 # gates' own delay.
 set inverter [$db findMaster $::env(LYSSA_TRUNK_INVERTER)]
+set trunk_macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend trunk_macros [list [expr {[um [$box xMin]] - 10.0}] [expr {[um [$box yMin]] - 10.0}] \
+    [expr {[um [$box xMax]] + 10.0}] [expr {[um [$box yMax]] + 10.0}]]
+}
 set split    $::env(LYSSA_TRUNK_SPLIT)
 set reach    $::env(LYSSA_TRUNK_REACH)
 set lyssa_trunk [list [$clock_net getName]]
@@ -192,6 +199,32 @@ proc add_stage {name x y input} {
 # Stages at equal steps along the way, x first, the last one at the end; an
 # odd or even count as asked, and at least the count given. Returns the
 # output net of each stage.
+# Length of an L-shaped run, x first or y first, that lies over a macro
+# and its halo
+proc over_macros {x0 y0 x1 y1 x_first} {
+  global trunk_macros
+  if {$x_first} {
+    set legs [list [list $x0 $y0 $x1 $y0] [list $x1 $y0 $x1 $y1]]
+  } else {
+    set legs [list [list $x0 $y0 $x0 $y1] [list $x0 $y1 $x1 $y1]]
+  }
+  set over 0.0
+  foreach leg $legs {
+    lassign $leg a0 b0 a1 b1
+    foreach box $trunk_macros {
+      lassign $box m0 n0 m1 n1
+      set sx [expr {max(min($a0, $a1), $m0)}]
+      set ex [expr {min(max($a0, $a1), $m1)}]
+      set sy [expr {max(min($b0, $b1), $n0)}]
+      set ey [expr {min(max($b0, $b1), $n1)}]
+      if {$ex >= $sx && $ey >= $sy} {
+        set over [expr {$over + ($ex - $sx) + ($ey - $sy)}]
+      }
+    }
+  }
+  return $over
+}
+
 proc run_to {net from to prefix parity {least 1}} {
   global reach
   lassign $from x0 y0
@@ -201,10 +234,26 @@ proc run_to {net from to prefix parity {least 1}} {
   set length [expr {abs($dx) + abs($dy)}]
   set stages [expr {max($least, int(ceil($length / $reach)))}]
   if {$stages % 2 != $parity} { incr stages }
+  # In the compact derivative (LYSSA_TRUNK_AVOID) a run goes y first where
+  # that crosses less macro: x first, the trunk to taps beyond the
+  # northeast macros had its stages legalized off them and was routed on
+  # met1 and met2 around them, off the trunk rule (run 023).
+  set x_first 1
+  if {[info exists ::env(LYSSA_TRUNK_AVOID)] && $::env(LYSSA_TRUNK_AVOID)} {
+    if {[over_macros $x0 $y0 $x1 $y1 0] < [over_macros $x0 $y0 $x1 $y1 1]} { set x_first 0 }
+  }
   set nets {}
   for {set i 1} {$i <= $stages} {incr i} {
     set along [expr {$length * $i / $stages}]
-    if {$along <= abs($dx)} {
+    if {!$x_first} {
+      if {$along <= abs($dy)} {
+        set x $x0
+        set y [expr {$y0 + ($dy < 0 ? -$along : $along)}]
+      } else {
+        set x [expr {$x0 + ($dx < 0 ? -1 : 1) * ($along - abs($dy))}]
+        set y $y1
+      }
+    } elseif {$along <= abs($dx)} {
       set x [expr {$x0 + ($dx < 0 ? -$along : $along)}]
       set y $y0
     } else {
@@ -277,6 +326,98 @@ foreach gate $gates {
   }
 }
 
+# In the compact derivative (LYSSA_BANK_JOIN = exchange), bank gates whose
+# flops exchange data join one group, so that a wide transfer between two
+# banks stays below one gated tap rather than crossing two: the gates are
+# paired by the flop-to-flop paths (up to LYSSA_BANK_DEPTH gates deep)
+# between their flops, pairs of at least LYSSA_BANK_PATHS paths are merged
+# in order of their paths while the merged gates stay within
+# LYSSA_BANK_SPREAD um of their centre, and each merged set takes the
+# cluster nearest its centre.
+if {[info exists ::env(LYSSA_BANK_JOIN)] && $::env(LYSSA_BANK_JOIN) eq "exchange"} {
+  set bank_list {}
+  dict for {k group} $bank_gates { lappend bank_list {*}$group }
+  set gate_of [dict create]
+  set index 0
+  foreach gate $bank_list {
+    foreach iterm [[[[[lindex $gate 0] getInst] findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { dict set gate_of [[$iterm getInst] getName] $index }
+    }
+    incr index
+  }
+  set depth_limit $::env(LYSSA_BANK_DEPTH)
+  set weights [dict create]
+  dict for {flop from} $gate_of {
+    set inst [$block findInst $flop]
+    set q [$inst findITerm Q]
+    if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
+    set frontier [list [$q getNet]]
+    set seen [dict create]
+    for {set depth 0} {$depth < $depth_limit && [llength $frontier] > 0} {incr depth} {
+      set next {}
+      foreach net $frontier {
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set sink [$iterm getInst]
+          set master [[$sink getMaster] getName]
+          if {[dict exists $gate_of [$sink getName]]} {
+            set to [dict get $gate_of [$sink getName]]
+            if {$to != $from} {
+              set pair [list [expr {min($from, $to)}] [expr {max($from, $to)}]]
+              dict incr weights $pair
+            }
+            continue
+          }
+          if {[regexp {__s?e?df|dlclkp|sram} $master] || [[$sink getMaster] isBlock]} continue
+          foreach out [$sink getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  # union of gates, by paths
+  set parent {}
+  for {set i 0} {$i < [llength $bank_list]} {incr i} { lappend parent $i }
+  proc bank_root {i} {
+    upvar 1 parent parent
+    while {[lindex $parent $i] != $i} { set i [lindex $parent $i] }
+    return $i
+  }
+  set pairs {}
+  dict for {pair paths} $weights { lappend pairs [list {*}$pair $paths] }
+  set merged 0
+  foreach entry [lsort -integer -decreasing -index 2 $pairs] {
+    lassign $entry a b paths
+    if {$paths < $::env(LYSSA_BANK_PATHS)} break
+    set ra [bank_root $a]
+    set rb [bank_root $b]
+    if {$ra == $rb} continue
+    set members_ab {}
+    for {set i 0} {$i < [llength $bank_list]} {incr i} {
+      if {[bank_root $i] in [list $ra $rb]} { lappend members_ab [lrange [lindex $bank_list $i] 1 2] }
+    }
+    lassign [mean_point $members_ab] mx my
+    set spread [tcl::mathfunc::max {*}[lmap point $members_ab { expr {abs([lindex $point 0] - $mx) + abs([lindex $point 1] - $my)} }]]
+    if {$spread > $::env(LYSSA_BANK_SPREAD)} continue
+    lset parent $rb $ra
+    incr merged
+    puts [format "cts_trunk: bank gates %s and %s joined, %d paths" \
+      [[[lindex [lindex $bank_list $a] 0] getInst] getName] [[[lindex [lindex $bank_list $b] 0] getInst] getName] $paths]
+  }
+  set sets [dict create]
+  for {set i 0} {$i < [llength $bank_list]} {incr i} { dict lappend sets [bank_root $i] [lindex $bank_list $i] }
+  set bank_gates [dict create]
+  dict for {r group} $sets {
+    lassign [mean_point [lmap gate $group { lrange $gate 1 2 }]] mx my
+    dict lappend bank_gates [nearest $mx $my $centres] {*}$group
+  }
+  puts "cts_trunk: [llength $bank_list] bank gates, [dict size $weights] exchanging pairs, $merged joined"
+}
+
 # The bank gates drive up to 64 flops each, and behind a gate of the
 # smallest size the tree builder spent two levels and about 0.65 ns: they
 # take the largest size.
@@ -299,17 +440,24 @@ foreach k [lsort -integer [dict keys $bank_gates]] {
 # branches given; its stages start from a lane 75 um below the core edge.
 set per_root $::env(LYSSA_GATED_BRANCHES)
 set width    [um [$inverter getWidth]]
+# They step from the clk root towards the middle of the core, so that a
+# clock pin near a corner keeps its gated roots inside the core.
+set root_step [expr {[lindex $root 0] > ($core_x0 + $core_x1) / 2 ? -1 : 1}]
+# A gated tap near the pins still needs two trunk stages between its root
+# and itself (LYSSA_GATED_LEAST stages in the run, the compact derivative),
+# so that the first two buffer levels stay trunk.
+set gated_least [expr {[info exists ::env(LYSSA_GATED_LEAST)] ? $::env(LYSSA_GATED_LEAST) : 1}]
 set index    0
 foreach {name group} $gated_groups {
   set root_index [expr {$index / $per_root}]
   if {$index % $per_root == 0} {
-    set gated_root [list [expr {[lindex $root 0] - ($root_index + 1) * ($width + 1.0)}] [lindex $root 1]]
+    set gated_root [list [expr {[lindex $root 0] + $root_step * ($root_index + 1) * ($width + 1.0)}] [lindex $root 1]]
     set gated_root_net [add_stage clk_trunk_gated_root_$root_index {*}$gated_root $clock_net]
     set gated_lane [list [lindex $gated_root 0] [expr {[lindex $gated_root 1] - 75.0}]]
   }
   set gate_centre [mean_point [lmap sink $group { lrange $sink 1 2 }]]
   set at [lrange [lindex $group [nearest {*}$gate_centre [lmap sink $group { lrange $sink 1 2 }]]] 1 2]
-  set tap_net [lindex [run_to $gated_root_net $gated_lane $at clk_tap_$name 1] end 0]
+  set tap_net [lindex [run_to $gated_root_net $gated_lane $at clk_tap_$name 1 $gated_least] end 0]
   set lyssa_trunk [lrange $lyssa_trunk 0 end-1]
   foreach sink $group {
     set iterm [lindex $sink 0]

@@ -202,7 +202,88 @@ foreach anchor $anchors {
   }
   incr count
 }
+# The compact derivative (LYSSA_REGISTER_SPARE_CELLS) adds one cluster
+# inside the register block, at the logic cell nearest the centre of its
+# read decode: the cells within three gates of the read data flops' data
+# pins. Its mix is the register block's, for a second register change and
+# a repeater.
+if {[info exists ::env(LYSSA_REGISTER_SPARE_CELLS)]} {
+  set decode {}
+  set seen [dict create]
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if {[string match u_regs.u_axil.s_axil_rdata* [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+      lappend frontier [[$inst findITerm D] getNet]
+    }
+  }
+  if {[llength $frontier] == 0} { error "spares: no read data flops in the register block" }
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {__s?e?df} [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        lappend decode [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} { lappend next [$input getNet] }
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {[llength $decode] == 0} { error "spares: no read decode cells found" }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $decode {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  set centre_x [expr {$sum_x / [llength $decode]}]
+  set centre_y [expr {$sum_y / [llength $decode]}]
+  set anchor [nearest_eligible $centre_x $centre_y]
+  lassign $anchor x y
+  set prefix [format spare_%02d $count]
+  set low [odb::dbNet_create $block ${prefix}_low]
+  set tie_inst [odb::dbInst_create $block $tie ${prefix}_tie]
+  $tie_inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $tie_inst setPlacementStatus PLACED
+  [$tie_inst findITerm LO] connect $low
+  lappend spares ${prefix}_tie
+  set offset [expr {[um [$tie getWidth]] + 2 * $site}]
+  set index 0
+  foreach name $::env(LYSSA_REGISTER_SPARE_CELLS) {
+    set master [$db findMaster sky130_fd_sc_hd__$name]
+    if {$master eq "NULL"} {
+      error "spares: no cell sky130_fd_sc_hd__$name"
+    }
+    set inst [odb::dbInst_create $block $master ${prefix}_${name}_$index]
+    $inst setLocation [expr {round(($x + $offset) * $units)}] [expr {round($y * $units)}]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      if {[$iterm isInputSignal] && ![string match *diode* $name]} {
+        $iterm connect $low
+      }
+    }
+    lappend spares [$inst getName]
+    set offset [expr {$offset + [um [$master getWidth]] + $site}]
+    incr index
+  }
+  puts [format "spares: register cluster %s at %.1f %.1f, %.1f um from the centre of %d read decode cells" \
+    $prefix $x $y [expr {hypot($x - $centre_x, $y - $centre_y)}] [llength $decode]]
+  incr count
+}
 global_connect
+
+# The compact derivative sizes the register half's drivers to the ECO drive
+# rule against these clusters.
+if {[info exists ::env(LYSSA_DRIVE_RULE)]} {
+  source $::env(LYSSA_ROOT)/flow/drive_rule.tcl
+}
 
 foreach name $spares {
   if {[string match *df* $name]} continue
