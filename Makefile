@@ -14,19 +14,51 @@ export FLOW_HOME PDK_ROOT
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-RTL_FILES ?= $(shell python3 scripts/design_files.py design.json)
-# Two speed grades of one layout: 75 MHz and 83 MHz. Each grade's
-# mission-mode SDC sets its periods and sources the common body; the scan
-# shift SDC is the same at both. The layout is built to the 83 MHz grade.
-GRADES         := 75mhz 83mhz
+BASE_RTL_FILES := $(shell python3 scripts/design_files.py design.json)
+# Each grade's mission-mode SDC sets its periods and sources the common
+# body; the scan shift SDC is the same at every grade.
 FUNC_SDC_75mhz := constraints/lyssa_cabac_func.sdc
 FUNC_SDC_83mhz := constraints/lyssa_cabac_83mhz_func.sdc
 SDC_COMMON     := constraints/lyssa_cabac_func_common.sdc
-FUNC_SDC       := $(FUNC_SDC_83mhz)
-GRADE_SDCS     := 75mhz:$(FUNC_SDC_75mhz) 83mhz:$(FUNC_SDC_83mhz)
 SHIFT_SDC      := constraints/lyssa_cabac_shift.sdc
 GRADE_DESIGN   := designs/lyssa_cabac_83mhz.json
-CONFIG         := flow/config.mk
+
+# Two layouts, each with its own folder, flow configuration, grade list and
+# sign-off level; LAYOUT picks one, and every target below works on it.
+#   base     the released block: the frozen RTL in the 3:2 outline, built to
+#            the 83 MHz grade and signed off at 75 and 83 MHz
+#   compact  the derivative: the RTL with the CONFIG flag patch in a square
+#            outline, built and signed off at 75 MHz alone
+LAYOUT ?= base
+ifeq ($(LAYOUT),base)
+BUILD        := build/flow
+GRADES       := 75mhz 83mhz
+FUNC_SDC     := $(FUNC_SDC_83mhz)
+LAYOUT_GRADE := 83mhz
+CONFIG       := flow/config.mk
+LAYOUT_HOOKS := flow/pins.tcl flow/macros.tcl
+LEVEL        := $(TOP)
+RTL_DONE     :=
+RTL_FILES    ?= $(BASE_RTL_FILES)
+DESIGN_FILE  := design.json
+else ifeq ($(LAYOUT),compact)
+BUILD        := build/compact
+GRADES       := 75mhz
+FUNC_SDC     := $(FUNC_SDC_75mhz)
+LAYOUT_GRADE := 75mhz
+CONFIG       := flow/compact.mk
+LAYOUT_HOOKS := flow/config.mk flow/compact_pins.tcl flow/compact_macros.tcl
+LEVEL        := $(TOP)_compact
+RTL_DONE     := $(BUILD)/rtl.done
+RTL_FILES    := $(patsubst rtl/%,$(BUILD)/rtl/%,$(BASE_RTL_FILES))
+DESIGN_FILE  := $(BUILD)/design.json
+SCAN_WORK    := $(BUILD)/scan_shift
+FOUR_STATE   := $(BUILD)/fourstate
+else
+$(error LAYOUT is base or compact, not $(LAYOUT))
+endif
+GRADE_SDCS := $(foreach grade,$(GRADES),$(grade):$(FUNC_SDC_$(grade)))
+reverse     = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
 
 VIEWS     := $(BUILD)/views
 SYNTH     := $(BUILD)/synth
@@ -39,8 +71,8 @@ FLOORPLAN_DEF := $(BUILD)/$(TOP)_floorplan.def
 GLOBAL_DEF    := $(BUILD)/$(TOP)_global.def
 PLACED_DEF    := $(BUILD)/$(TOP)_placed.def
 
-FLOORPLAN_HOOKS := $(CONFIG) flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
-PLACE_HOOKS     := flow/scan_stitch.tcl flow/spares.tcl flow/place.tcl
+FLOORPLAN_HOOKS := $(CONFIG) flow/scan_swap.tcl $(LAYOUT_HOOKS) flow/taps.tcl flow/pdn.tcl
+PLACE_HOOKS     := flow/scan_stitch.tcl flow/spares.tcl flow/drive_rule.tcl scripts/drive_rule.py scripts/eco_rule.py flow/place.tcl
 
 # The flow's own synthesis step is held back: the netlist comes from the
 # synthesis rule below. The flow's make would also start a stage over when a
@@ -68,7 +100,17 @@ $(VIEWS)/views.done: scripts/sram_views.py
 	python3 scripts/sram_views.py $(VIEWS)
 	cd $(VIEWS) && md5sum *.lef *.lib > views.done
 
-$(STAMPS)/synth.sum: FORCE $(VIEWS)/views.done
+# The derivative's RTL: a copy of rtl/ with the CONFIG flag patch of the
+# ECO applied, and its design file
+$(BUILD)/rtl.done: eco/error_seen.patch $(BASE_RTL_FILES) design.json scripts/eco_design.py
+	rm -rf $(BUILD)/rtl
+	mkdir -p $(BUILD)
+	cp -r rtl $(BUILD)/rtl
+	patch -p1 -d $(BUILD) --forward --no-backup-if-mismatch < eco/error_seen.patch
+	python3 scripts/eco_design.py design.json $(BUILD)/rtl --config $(CONFIG) --sdc $(FUNC_SDC) > $(BUILD)/design.json
+	touch $@
+
+$(STAMPS)/synth.sum: FORCE $(VIEWS)/views.done $(RTL_DONE)
 	@scripts/digest.sh $@ $(RTL_FILES) $(FUNC_SDC) $(SDC_COMMON) tools/synth.tcl tools/tools.mk $(VIEWS)/views.done; \
 	  test $$? -le 1
 
@@ -284,7 +326,6 @@ hold-classes:
 # copied into each grade's folder beside the SDC of each mode with its port
 # budgets resolved and a timing model for each mode and corner.
 HANDOFF        := $(BUILD)/handoff
-LAYOUT_GRADE   := 83mhz
 HANDOFF_WORK   := $(HANDOFF)/work
 HANDOFF_LAYOUT := $(HANDOFF_WORK)/layout
 LAYOUT_VIEWS   := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_pins.csv $(TOP)_max.spef $(TOP)_min.spef
@@ -381,11 +422,12 @@ check-floorplan: place
 ci-flow: $(FLOW_INPUTS)
 	$(FLOW) 3_3_place_gp
 	@$(MAKE) --no-print-directory $(FLOORPLAN_DEF) $(GLOBAL_DEF)
-	LYSSA_DEF=$(GLOBAL_DEF) LYSSA_SDC=$(FUNC_SDC_83mhz) LYSSA_STAGE=global $(OPEN_TOOL) scripts/check_flow.tcl
-	LYSSA_DEF=$(GLOBAL_DEF) LYSSA_SDC=$(FUNC_SDC_75mhz) LYSSA_STAGE=global $(OPEN_TOOL) scripts/check_flow.tcl
-	LYSSA_DEF=$(GLOBAL_DEF) LYSSA_SDC=$(SHIFT_SDC) LYSSA_STAGE=global $(OPEN_TOOL) scripts/check_flow.tcl
-	signoff run signoff/$(TOP).toml --early $(GLOBAL_DEF)
-	signoff run signoff/$(TOP)_83mhz.toml --early $(GLOBAL_DEF)
+	for sdc in $(foreach grade,$(call reverse,$(GRADES)),$(FUNC_SDC_$(grade))) $(SHIFT_SDC); do \
+	  LYSSA_DEF=$(GLOBAL_DEF) LYSSA_SDC=$$sdc LYSSA_STAGE=global $(OPEN_TOOL) scripts/check_flow.tcl || exit 1; \
+	done
+	for toml in $(SIGNOFF_TOMLS_$(LAYOUT)); do \
+	  signoff run $$toml --early $(GLOBAL_DEF) || exit 1; \
+	done
 	LYSSA_DEF=$(FLOORPLAN_DEF) LYSSA_STAGE=floorplan $(OPEN_TOOL) scripts/check_floorplan.tcl
 	LYSSA_DEF=$(GLOBAL_DEF) LYSSA_STAGE=global $(OPEN_TOOL) scripts/check_floorplan.tcl
 
@@ -423,8 +465,10 @@ equivalence-routed: $(NETLIST)
 .PHONY: four-state reset-random scan-shift
 
 # Bench runs in four states, failing on an unknown control output
-four-state:
-	$(call four_state,build/fourstate)
+FOUR_STATE ?= build/fourstate
+
+four-state: $(RTL_DONE)
+	LYSSA_DESIGN=$(DESIGN_FILE) $(call four_state,$(FOUR_STATE))
 
 # Bench runs from a random start state, each reset alone and both together:
 # RESET_RUNS=short in CI, RESET_RUNS=full for every seed
@@ -437,7 +481,7 @@ reset-random:
 # lengths that the stitching step reports: the placed layout in CI, the
 # routed one in the sign-off target
 SCAN_REPORT := $(WORK)/reports/sky130hd/$(TOP)/base/scan_chains.rpt
-SCAN_WORK   := build/scan_shift
+SCAN_WORK   ?= build/scan_shift
 SCAN_DEF    ?= $(PLACED_DEF)
 
 scan-shift: $(SCAN_DEF) $(VIEWS)/views.done
@@ -447,23 +491,106 @@ scan-shift: $(SCAN_DEF) $(VIEWS)/views.done
 # Sign-off
 # ===========================================================================
 
-# The whole sign-off run at both grades on the same layout, the project's
-# own checks, and then the ECO's steps on that layout. Every step runs, and
-# any failure fails the target. SIGNOFF_ARGS=--record adds the run's figures
-# to runs/signoff.csv.
+# Both layouts side by side at the router's pinned eight threads, then the
+# checks in three lanes: sign-off runs in two, at most two at a time since
+# each takes up to about 15 GB, and the own checks and the ECO's layout
+# steps in the third. Every step runs unless a step that it needs failed,
+# and any failure fails the target. SIGNOFF_ARGS=--record adds the runs'
+# figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-.PHONY: signoff
+SIGNOFF_JOBS := 6
+.PHONY: signoff layout-base layout-compact base-digest
+.PHONY: so-base-75 so-base-83 so-compact so-eco-75 so-eco-83 checks-base checks-compact eco-prep eco-post
 signoff:
-	$(MAKE) --no-print-directory gds THREADS=$(BASE_THREADS)
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/$(TOP)_83mhz.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for target in check-floorplan check-trunk clock-report derated-timing sram-margin handoff handoff-check equivalence-routed four-state; do \
+	$(MAKE) --no-print-directory -j 2 layout-base layout-compact || status=1; \
+	$(MAKE) --no-print-directory -j 3 -k so-base-75 so-base-83 so-compact so-eco-75 so-eco-83 \
+	  checks-base checks-compact eco-prep eco-post || status=1; \
+	exit $$status
+
+layout-base:
+	$(MAKE) --no-print-directory gds LAYOUT=base THREADS=$(BASE_THREADS)
+
+layout-compact:
+	$(MAKE) --no-print-directory gds LAYOUT=compact THREADS=$(BASE_THREADS)
+
+# first lane: the base at both grades, then the ECO at 83 MHz
+so-base-75:
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+so-base-83: | so-base-75
+	signoff run signoff/$(TOP)_83mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+so-eco-83: eco-prep | so-base-83
+	signoff run signoff/$(TOP)_83mhz_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# second lane: the derivative, then the ECO at 75 MHz
+so-compact:
+	signoff run signoff/$(TOP)_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+so-eco-75: eco-prep | so-compact
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# third lane: the base's digest and own checks, the ECO's layout steps, the
+# derivative's own checks and the ECO's own checks and views
+checks-base:
+	status=0; \
+	$(MAKE) --no-print-directory base-digest || status=1; \
+	$(MAKE) --no-print-directory layout-checks LAYOUT=base THREADS=2 || status=1; \
+	exit $$status
+
+eco-prep: | checks-base
+	$(MAKE) --no-print-directory eco-synth LAYOUT=base THREADS=2
+	$(MAKE) --no-print-directory eco-layout LAYOUT=base THREADS=$(BASE_THREADS)
+	$(MAKE) --no-print-directory eco-equivalence LAYOUT=base THREADS=2
+	$(MAKE) --no-print-directory eco-equivalence-negative LAYOUT=base THREADS=2
+	$(MAKE) --no-print-directory eco-bench LAYOUT=base
+
+checks-compact: | eco-prep
+	$(MAKE) --no-print-directory layout-checks LAYOUT=compact THREADS=2
+
+eco-post: eco-prep | checks-compact
+	status=0; \
+	$(MAKE) --no-print-directory eco-checks LAYOUT=base || status=1; \
+	$(MAKE) --no-print-directory eco-handoff LAYOUT=base || status=1; \
+	exit $$status
+
+# Sign-off and the own checks of the layout that LAYOUT names, one after
+# the other; the derivative adds its benches on the routed netlist, the
+# drive rule on its placed and routed databases, its hold repair against
+# the base's and the floorplan check's spoilt copies.
+SIGNOFF_TOMLS_base    := signoff/$(TOP).toml signoff/$(TOP)_83mhz.toml
+SIGNOFF_TOMLS_compact := signoff/$(TOP)_compact.toml
+LAYOUT_CHECKS_base    :=
+LAYOUT_CHECKS_compact := routed-bench eco-reach-placed eco-reach-routed hold-classes-compact check-floorplan-negative
+
+.PHONY: layout-signoff layout-checks
+layout-signoff:
+	status=0; \
+	for toml in $(SIGNOFF_TOMLS_$(LAYOUT)); do \
+	  signoff run $$toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	exit $$status
+
+layout-checks:
+	status=0; \
+	for target in check-floorplan check-trunk clock-report derated-timing sram-margin handoff handoff-check \
+	  equivalence-routed four-state $(LAYOUT_CHECKS_$(LAYOUT)); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(FINAL_DEF) || status=1; \
-	$(MAKE) --no-print-directory eco-steps || status=1; \
 	exit $$status
+
+# The released base must come out bit for bit as in run 016: its routed DEF
+# and database are compared with the sums of that run.
+BASE_BUILD   := build/flow
+BASE_RESULTS := $(abspath $(BASE_BUILD))/orfs/results/sky130hd/$(TOP)/base
+BASE_DEF_MD5 := 55f1540bb408d7d795d6d80fb7deb05a
+BASE_ODB_MD5 := 025f1c8137fcb0e12e822e9b866ebb2b
+
+base-digest:
+	scripts/base_digest.sh $(BASE_BUILD)/$(TOP)_final.def $(BASE_DEF_MD5) $(BASE_RESULTS)/6_final.odb $(BASE_ODB_MD5)
 
 # ===========================================================================
 # Metal-only ECO on the spare cells of release 1.2
@@ -481,7 +608,7 @@ ECO          := build/eco
 ECO_PATCH    := eco/error_seen.patch
 ECO_BENCH    := eco/lyssa_eco_tb.sv
 ECO_RTL      := $(ECO)/rtl
-ECO_FILES     = $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_FILES))
+ECO_FILES     = $(patsubst rtl/%,$(ECO_RTL)/%,$(BASE_RTL_FILES))
 ECO_DESIGN   := $(ECO)/design.json
 ECO_SYNTH    := $(ECO)/synth
 ECO_NETLIST  := $(ECO_SYNTH)/$(TOP).v
@@ -502,7 +629,7 @@ ECO_FLOW = mkdir -p $(ECO_WORK) && env LYSSA_BUILD=$(abspath $(BUILD)) \
 .PHONY: eco eco-steps eco-rtl eco-synth eco-layout eco-equivalence eco-equivalence-negative eco-bench eco-signoff
 .PHONY: eco-checks eco-handoff eco-reach
 
-$(ECO)/rtl.done: $(ECO_PATCH) $(RTL_FILES) design.json $(GRADE_DESIGN) scripts/eco_design.py
+$(ECO)/rtl.done: $(ECO_PATCH) $(BASE_RTL_FILES) design.json $(GRADE_DESIGN) scripts/eco_design.py
 	rm -rf $(ECO_RTL)
 	mkdir -p $(ECO)
 	cp -r rtl $(ECO_RTL)
@@ -538,6 +665,7 @@ eco-layout: $(VIEWS)/views.done $(ECO_BASE)/NAMES.txt
 	  cp $(ECO_BASE)/$$file $(ECO_START)/ || exit 1; \
 	done
 	cd $(ECO_START) && md5sum $(TOP)_final.def 6_final.odb | tee base.md5
+	scripts/base_digest.sh $(ECO_START)/$(TOP)_final.def $(BASE_DEF_MD5) $(ECO_START)/6_final.odb $(BASE_ODB_MD5)
 	LYSSA_ECO_START=$(ECO_START)/6_final.odb LYSSA_ECO_NAMES=$(ECO_START)/NAMES.txt LYSSA_ECO_OUT=$(ECO_LAYOUT) \
 	  LYSSA_ECO_SDC=$(FUNC_SDC_75mhz) LYSSA_VIEWS=$(abspath $(VIEWS)) \
 	  $(layout_eco) 2>&1 | tee $(ECO_LAYOUT)/eco.log
@@ -570,7 +698,7 @@ eco-equivalence-negative: $(ECO_NETLIST)
 	EQUIV_SCAN=1 EQUIV_LET_OFF=$(ECO_LAYOUT)/spares_unused.txt \
 	  $(call equivalence,$(ECO)/equivalence_negative,$(ECO)/negative/$(TOP)_swapped.v,$(ECO_SYNTH)/stages,$(TOP),$(ECO_FILES)) \
 	  > $(ECO)/negative/equivalence.log 2>&1 || status=$$?; \
-	grep -h 'Verdict' $(ECO)/negative/equivalence.log $(ECO)/equivalence_negative/eqcheck.log | tail -n 1; \
+	grep -h 'Verdict' $(ECO)/negative/equivalence.log $(call equivalence_log,$(ECO)/equivalence_negative) | tail -n 1; \
 	test $$status -eq 1
 
 # The ECO bench passes on the patched RTL and on the ECO's routed netlist,
@@ -583,7 +711,7 @@ eco-bench: $(ECO)/rtl.done
 	  > $(ECO)/bench/patched.log 2>&1; grep -q '^BENCH PASS' $(ECO)/bench/patched.log
 	$(GATE_SIM) $(ECO)/bench/routed lyssa_eco_tb $(ECO_ROUTED) $(ECO_SRAM_MODELS) $(ECO_BENCH) \
 	  > $(ECO)/bench/routed.log 2>&1; grep -q '^BENCH PASS' $(ECO)/bench/routed.log
-	! $(GATE_SIM) $(ECO)/bench/unpatched lyssa_eco_tb $(RTL_FILES) $(ECO_SRAM_MODELS) $(ECO_BENCH) \
+	! $(GATE_SIM) $(ECO)/bench/unpatched lyssa_eco_tb $(BASE_RTL_FILES) $(ECO_SRAM_MODELS) $(ECO_BENCH) \
 	  > $(ECO)/bench/unpatched.log 2>&1
 	grep -q '^BENCH FAIL' $(ECO)/bench/unpatched.log
 	grep -h '^BENCH' $(ECO)/bench/patched.log $(ECO)/bench/routed.log $(ECO)/bench/unpatched.log
@@ -628,12 +756,52 @@ eco-handoff:
 # Base nets that an ECO is likely to tap (the register block's outputs and
 # decode, the units' control state), each against the drive rule of the
 # specification with the wire to the farthest cell of its nearest cluster.
-# The figures are for the next base; no target depends on them.
-eco-reach: $(VIEWS)/views.done $(ECO_BASE)/NAMES.txt
-	mkdir -p $(ECO_REPORTS)
-	LYSSA_ECO_START=$(ECO_BASE)/6_final.odb LYSSA_ECO_SDC=$(FUNC_SDC_75mhz) LYSSA_VIEWS=$(abspath $(VIEWS)) \
-	  LYSSA_REACH=$(ECO_REPORTS)/reach.txt $(layout_reach) > $(ECO_REPORTS)/reach.log 2>&1
-	python3 scripts/eco_reach.py $(ECO_REPORTS)/reach.txt | tee $(ECO_REPORTS)/reach.rpt
+# REACH_DB names the database (the release base by default), REACH_ESTIMATE=1
+# takes the loads of a placed one from the placement estimate, and
+# REACH_REQUIRE names the groups in which a net over the rule fails.
+REACH_DB       ?= $(ECO_BASE)/6_final.odb
+REACH_OUT      ?= $(ECO_REPORTS)
+REACH_ESTIMATE ?= 0
+REACH_REQUIRE  ?=
+
+eco-reach: $(VIEWS)/views.done $(REACH_DB)
+	mkdir -p $(REACH_OUT)
+	LYSSA_ECO_START=$(REACH_DB) LYSSA_ECO_SDC=$(FUNC_SDC_75mhz) LYSSA_VIEWS=$(abspath $(VIEWS)) \
+	  LYSSA_REACH_ESTIMATE=$(REACH_ESTIMATE) LYSSA_REACH=$(REACH_OUT)/reach.txt $(layout_reach) > $(REACH_OUT)/reach.log 2>&1
+	python3 scripts/eco_reach.py $(REACH_OUT)/reach.txt $(if $(REACH_REQUIRE),--require $(REACH_REQUIRE)) \
+	  | tee $(REACH_OUT)/reach.rpt
+
+# The derivative's drive rule on its placed and its routed database: no net
+# of the register half over the rule
+.PHONY: eco-reach-placed eco-reach-routed
+eco-reach-placed:
+	$(MAKE) --no-print-directory eco-reach REACH_DB=$(RESULTS)/3_place.odb REACH_OUT=$(BUILD)/reports/reach_placed \
+	  REACH_ESTIMATE=1 REACH_REQUIRE=register_axil,decode_axil
+
+eco-reach-routed:
+	$(MAKE) --no-print-directory eco-reach REACH_DB=$(RESULTS)/6_final.odb REACH_OUT=$(BUILD)/reports/reach_routed \
+	  REACH_REQUIRE=register_axil,decode_axil
+
+# The derivative's hold repair by class beside the release base's
+.PHONY: hold-classes-compact
+hold-classes-compact:
+	$(MAKE) --no-print-directory hold-classes HOLD_LAYOUTS="$(BASE_BUILD) $(BUILD)"
+
+# The derivative's floorplan check on spoilt copies of its placed layout,
+# each of which it must fail
+.PHONY: check-floorplan-negative
+check-floorplan-negative: $(PLACED_DEF)
+	LYSSA_VIEWS=$(abspath $(VIEWS)) LYSSA_CONFIG=$(CONFIG) scripts/check_floorplan_negative.sh $(PLACED_DEF) \
+	  $(BUILD)/floorplan_negative
+
+# The locked benches on the routed netlist of the hand-off: the top-level
+# bench's runs, the extra bench's and the ECO bench's, each of which must
+# pass
+.PHONY: routed-bench
+routed-bench: $(RTL_DONE)
+	test -s $(ROUTED_NETLIST)
+	GATE_SIM="$(GATE_SIM)" python3 scripts/routed_bench.py $(DESIGN_FILE) $(SIGNOFF_TOMLS_$(LAYOUT)) \
+	  $(ROUTED_NETLIST) $(BUILD)/routed_bench
 
 # The ECO's steps in order on the base of this checkout; the first failure
 # stops them.

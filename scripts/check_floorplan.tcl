@@ -3,8 +3,9 @@
 # ---------------------------------------------------------------------------
 #
 # openroad -exit scripts/check_floorplan.tcl, with LYSSA_DEF (the layout),
-# LYSSA_STAGE (floorplan, global or placed), LYSSA_CONFIG (flow/config.mk)
-# and LYSSA_VIEWS (the SRAM views) in the environment.
+# LYSSA_STAGE (floorplan, global or placed), LYSSA_CONFIG (flow/config.mk,
+# or flow/compact.mk for the compact derivative) and LYSSA_VIEWS (the SRAM
+# views) in the environment.
 
 source [file join [file dirname [info script]] load_layout.tcl]
 
@@ -13,6 +14,46 @@ if {$stage ni {floorplan global placed}} {
   puts "check_floorplan: LYSSA_STAGE must be floorplan, global or placed"
   exit 1
 }
+
+set failures {}
+proc fail {text} {
+  global failures
+  lappend failures $text
+  puts "FAIL  $text"
+}
+
+proc pass {text} {
+  puts "ok    $text"
+}
+
+# ===========================================================================
+# Flow configuration
+# ===========================================================================
+
+# Exports of a make file and of the files that it includes, the later
+# assignment winning. An include is followed only in the form that names a
+# file beside the including one.
+proc read_flow_settings {file} {
+  set settings {}
+  set source [open $file]
+  set lines [split [read $source] \n]
+  close $source
+  foreach line $lines {
+    if {[regexp {^\s*include\s+(.*?)\s*$} $line -> target]} {
+      if {[regexp {^\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)$} $target -> name]} {
+        set settings [dict merge $settings [read_flow_settings [file join [file dirname $file] $name]]]
+      } else {
+        fail "cannot follow 'include $target' in $file"
+      }
+    } elseif {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
+  }
+  return $settings
+}
+
+set settings [read_flow_settings $::env(LYSSA_CONFIG)]
+set compact [expr {[dict exists $settings LYSSA_LAYOUT] && [dict get $settings LYSSA_LAYOUT] eq "compact"}]
 
 # ===========================================================================
 # Targets
@@ -31,6 +72,7 @@ set least_row        14.0
 set chain_clocks     {clk clk clk clk clk clk clk axil_clk}
 set signal_layers    {met1 met2 met3 met4}
 set corner_free      0.2
+set clock_corner     northeast
 set widest_tree_net  64
 set spare_reach      [expr {[info exists ::env(LYSSA_SPARE_REACH)] ? $::env(LYSSA_SPARE_REACH) : 250.0}]
 
@@ -44,23 +86,62 @@ set sram_places {
   u_context.u_mn_i        southeast
   u_context.u_mn_pb       east
 }
+set place_column 9
 
-set failures {}
-proc fail {text} {
-  global failures
-  lappend failures $text
-  puts "FAIL  $text"
+set pin_rules {
+  syn_*    west  0.30 0.70
+  m_axis_* south 0.30 0.70
+  s_axil_* north 0.00 1.00
+  scan_*   north 0.00 1.00
 }
+set pin_slack 0.0
 
-proc pass {text} {
-  puts "ok    $text"
+# ===========================================================================
+# Compact derivative targets
+# ===========================================================================
+
+# Macros stand by the rules of the derivative's macro hook. Places snap to
+# the site grid away from the edge that they are measured from, so a side
+# across may stand up to one site (0.46 um) over its channel.
+if {$compact} {
+  set die_width        2048.17
+  set die_height       2048.17
+  set die_area_goal    4320000.0
+  set die_square_band  0.02
+  set core_offset      {10.12 10.88}
+  set utilization      0.60
+  set aspect           1.0
+  set clock_corner     northwest
+  set clock_pins       {clk axil_clk rst_n axil_rst_n}
+  set edge_slack       0.46
+  set error_flag       {u_regs.u_axil.error_seen$_DFFE_PP0P_}
+  set register_reach   50.0
+
+  set sram_places {
+    u_context.u_mn_i        west_south
+    u_context.u_mn_pb       west_above
+    u_context.u_table1      south_after_mn
+    u_context.u_table0      southeast
+    u_packer.u_out_fifo     east_above
+    u_input.u_coef_buffer   north_span
+    u_binarizer.u_top_line0 northeast
+    u_binarizer.u_top_line1 east_below
+  }
+  set place_column 12
+
+  set pin_rules {
+    syn_*    north 0.20 0.60
+    m_axis_* east  0.46 0.54
+    s_axil_* west  0.55 0.85
+    scan_*   west  0.45 0.52
+  }
+  set pin_slack 0.01
 }
 
 # ===========================================================================
 # Flow settings
 # ===========================================================================
 
-set settings [read_settings $::env(LYSSA_CONFIG)]
 proc setting {name} {
   global settings
   if {![dict exists $settings $name]} {
@@ -80,6 +161,20 @@ foreach name {IO_PLACER_H IO_PLACER_V MIN_CLK_ROUTING_LAYER} {
   if {[setting $name] ni $signal_layers} { fail "$name lies outside $signal_layers" }
 }
 if {[setting CORNERS] ne "slow fast"} { fail "CORNERS is not 'slow fast'" }
+
+# pin plan of the derivative
+if {$compact} {
+  set edges {top north right east left west bottom south}
+  set spans {}
+  foreach {pattern edge low high} [setting LYSSA_PIN_SPANS] {
+    set side [expr {[dict exists $edges $edge] ? [dict get $edges $edge] : $edge}]
+    lappend spans [format "%s %s %.2f %.2f" $pattern $side $low $high]
+  }
+  set planned [lmap {pattern side low high} $pin_rules { format "%s %s %.2f %.2f" $pattern $side $low $high }]
+  if {$spans ne $planned} { fail "LYSSA_PIN_SPANS is '[setting LYSSA_PIN_SPANS]', not the pin plan" }
+  if {[setting LYSSA_CLOCK_PINS] ne $clock_pins} { fail "LYSSA_CLOCK_PINS is '[setting LYSSA_CLOCK_PINS]', not '$clock_pins'" }
+  if {[llength [setting LYSSA_REGISTER_SPARE_CELLS]] == 0} { fail "LYSSA_REGISTER_SPARE_CELLS is empty" }
+}
 
 # ===========================================================================
 # Layout
@@ -107,7 +202,27 @@ set core_h [expr {$core_y1 - $core_y0}]
 
 set die_w [expr {$die_x1 - $die_x0}]
 set die_h [expr {$die_y1 - $die_y0}]
-if {abs($die_w - $die_width) > 0.005 || abs($die_h - $die_height) > 0.005} {
+if {$compact} {
+  set before [llength $failures]
+  if {abs($die_w - $die_width) > 0.005 || abs($die_h - $die_height) > 0.005} {
+    fail [format "die is %.2f x %.2f um, not the fixed %.2f x %.2f" $die_w $die_h $die_width $die_height]
+  }
+  if {$die_w * $die_h > $die_area_goal} {
+    fail [format "die area %.0f um2 is over %.0f" [expr {$die_w * $die_h}] $die_area_goal]
+  }
+  if {abs($die_w / $die_h - 1.0) > $die_square_band} {
+    fail [format "die is %.3f:1, not square within %.2f" [expr {$die_w / $die_h}] $die_square_band]
+  }
+  lassign $core_offset offset_x offset_y
+  if {abs($core_x0 - $die_x0 - $offset_x) > 0.005 || abs($core_y0 - $die_y0 - $offset_y) > 0.005} {
+    fail [format "core starts %.2f / %.2f um inside the die, not %.2f / %.2f" \
+      [expr {$core_x0 - $die_x0}] [expr {$core_y0 - $die_y0}] $offset_x $offset_y]
+  }
+  if {[llength $failures] == $before} {
+    pass [format "die %.2f x %.2f um, %.0f um2, the fixed outline, core %.2f / %.2f um inside" \
+      $die_w $die_h [expr {$die_w * $die_h}] $offset_x $offset_y]
+  }
+} elseif {abs($die_w - $die_width) > 0.005 || abs($die_h - $die_height) > 0.005} {
   fail [format "die is %.2f x %.2f um, not the fixed %.2f x %.2f" $die_w $die_h $die_width $die_height]
 } elseif {$die_w * $die_h > $die_area_goal} {
   fail [format "die area %.0f um2 is over %.0f" [expr {$die_w * $die_h}] $die_area_goal]
@@ -159,6 +274,32 @@ proc pin_used {iterm} {
   return 0
 }
 
+# The derivative's rules place macros against each other, so every box is
+# known ahead of the checks.
+set sram_boxes {}
+foreach {path place} $sram_places {
+  set inst [$block findInst $path.u_macro]
+  if {$inst ne "NULL"} { dict set sram_boxes $place [box_um [$inst getBBox]] }
+}
+if {$compact} {
+  foreach {pattern side low high} $pin_rules {
+    if {$pattern eq "syn_*"} { set syn_start [expr {$die_x0 + $low * $die_w}] }
+  }
+  set west_column $core_x0
+  set east_column $core_x1
+  dict for {place box} $sram_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$place in {west_south west_above}} { set west_column [expr {max($west_column, $x1)}] }
+    if {$place in {northeast east_below east_above}} { set east_column [expr {min($east_column, $x0)}] }
+  }
+}
+
+proc box_side {place side} {
+  global sram_boxes
+  if {![dict exists $sram_boxes $place]} { return "" }
+  lindex [dict get $sram_boxes $place] [lsearch {west south east north} $side]
+}
+
 set macro_boxes {}
 foreach {path place} $sram_places {
   set inst [$block findInst $path.u_macro]
@@ -190,19 +331,53 @@ foreach {path place} $sram_places {
   }
 
   # region
-  set near [expr {$least_channel * 1.5 + 1.0}]
+  if {$compact} {
+    set near_x [expr {$least_channel + $edge_slack}]
+    set near_y [expr {$least_channel + 6.91}]
+  } else {
+    set near_x [expr {$least_channel * 1.5 + 1.0}]
+    set near_y $near_x
+  }
+  dict with gaps {}
   set wanted {}
   switch $place {
-    northwest { set wanted [expr {[dict get $gaps west] <= $near && [dict get $gaps north] <= $near}] }
-    southwest { set wanted [expr {[dict get $gaps west] <= $near && [dict get $gaps south] <= $near}] }
-    west      { set wanted [expr {[dict get $gaps west] <= $near && $cy > 0.4 && $cy < 0.6}] }
+    northwest { set wanted [expr {$west <= $near_x && $north <= $near_y}] }
+    southwest { set wanted [expr {$west <= $near_x && $south <= $near_y}] }
+    west      { set wanted [expr {$west <= $near_x && $cy > 0.4 && $cy < 0.6}] }
     upper     { set wanted [expr {$cx > 0.1 && $cx < 0.5 && $cy > 0.5}] }
     lower     { set wanted [expr {$cx > 0.1 && $cx < 0.5 && $cy < 0.5}] }
-    south     { set wanted [expr {[dict get $gaps south] <= $near && $cx > 0.35 && $cx < 0.65}] }
-    southeast { set wanted [expr {[dict get $gaps east] <= $near && [dict get $gaps south] <= $near}] }
-    east      { set wanted [expr {[dict get $gaps east] <= $near && $cy > 0.3 && $cy < 0.7}] }
+    south     { set wanted [expr {$south <= $near_y && $cx > 0.35 && $cx < 0.65}] }
+    southeast { set wanted [expr {$east <= $near_x && $south <= $near_y}] }
+    east      { set wanted [expr {$east <= $near_x && $cy > 0.3 && $cy < 0.7}] }
+
+    west_south { set wanted [expr {$west <= $near_x && $south <= $near_y}] }
+    west_above {
+      set below [box_side west_south north]
+      set wanted [expr {$west <= $near_x && $below ne "" && $y0 >= $below + $least_channel - 0.01}]
+    }
+    north_span { set wanted [expr {$north <= $near_y && $x0 >= $syn_start - 0.01}] }
+    northeast  { set wanted [expr {$north <= $near_y && $east <= $near_x}] }
+    east_below {
+      set above [box_side northeast south]
+      set wanted [expr {$east <= $near_x && $above ne "" && $y1 <= $above - $least_channel + 0.01}]
+    }
+    south_after_mn {
+      set before [box_side west_south east]
+      set wanted [expr {$south <= $near_y && $before ne "" && $x0 >= $before + $least_channel - 0.01 \
+        && $x0 <= $before + $least_channel + 2 * $edge_slack}]
+    }
+    east_above {
+      set below [box_side southeast north]
+      set wanted [expr {$east <= $near_x && $below ne "" && $y0 >= $below + $least_channel - 0.01 \
+        && $y0 <= $below + $least_channel + 6.91}]
+    }
   }
-  if {!$wanted} {
+  if {$wanted eq ""} {
+    fail "$path has no known place '$place'"
+  } elseif {!$wanted && $compact} {
+    fail [format "%s breaks its %s rule (W %.2f S %.2f E %.2f N %.2f um from the core edges)" \
+      $path $place $west $south $east $north]
+  } elseif {!$wanted} {
     fail [format "%s is not at the %s (centre at %.2f, %.2f of the core)" $path $place $cx $cy]
   }
 
@@ -237,7 +412,16 @@ foreach {path place} $sram_places {
       fail "$path has [dict get $faces $side] used pins on its $side face, flush with the core edge"
     }
   }
-  pass [format "%-26s %-5s %-9s pins S %d N %d W %d E %d" $path [$inst getOrient] $place \
+  # The m,n table in the southwest corner stands off an edge only where its
+  # pins face it.
+  if {$place eq "west_south"} {
+    foreach side {west south} {
+      if {[dict get $gaps $side] > 0.01 && [dict get $faces $side] == 0} {
+        fail [format "%s stands %.2f um off the %s core edge with no used pin facing it" $path [dict get $gaps $side] $side]
+      }
+    }
+  }
+  pass [format "%-26s %-5s %-*s pins S %d N %d W %d E %d" $path [$inst getOrient] $place_column $place \
     [dict get $faces south] [dict get $faces north] [dict get $faces west] [dict get $faces east]]
 }
 
@@ -255,12 +439,17 @@ foreach path $paths {
 }
 
 # clock entry corner
-set corner_x [expr {$core_x1 - $corner_free * $core_w}]
+if {$clock_corner eq "northwest"} {
+  set corner_x [expr {$core_x0 + $corner_free * $core_w}]
+} else {
+  set corner_x [expr {$core_x1 - $corner_free * $core_w}]
+}
 set corner_y [expr {$core_y1 - $corner_free * $core_h}]
 dict for {path box} $macro_boxes {
   lassign $box x0 y0 x1 y1
-  if {$x1 > $corner_x && $y1 > $corner_y} {
-    fail "$path reaches into the northeast corner kept for the clock entry"
+  set across [expr {$clock_corner eq "northwest" ? $x0 < $corner_x : $x1 > $corner_x}]
+  if {$across && $y1 > $corner_y} {
+    fail "$path reaches into the $clock_corner corner kept for the clock entry"
   }
 }
 
@@ -349,12 +538,6 @@ proc pin_edge {bterm} {
 }
 
 if {$stage ne "floorplan"} {
-  set pin_rules {
-    syn_*    west  0.30 0.70
-    m_axis_* south 0.30 0.70
-    s_axil_* north 0.00 1.00
-    scan_*   north 0.00 1.00
-  }
   set north_pins {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -374,18 +557,28 @@ if {$stage ne "floorplan"} {
     foreach {pattern side low high} $pin_rules {
       if {![string match $pattern $name]} continue
       set along [expr {$side in {west east} ? ($y - $die_y0) / ($die_y1 - $die_y0) : ($x - $die_x0) / ($die_x1 - $die_x0)}]
-      if {$edge ne $side || $along < $low || $along > $high} {
+      if {$edge ne $side || $along < $low - $pin_slack || $along > $high + $pin_slack} {
         fail [format "pin %s is on the %s edge at %.2f, not the %s edge within %.2f to %.2f" $name $edge $along $side $low $high]
       }
     }
   }
 
   # The clocks are the two eastmost pins of the north edge, the resets next.
-  set eastmost [lmap item [lsort -real -decreasing -index 1 $north_pins] { lindex $item 0 }]
-  if {[lsort [lrange $eastmost 0 1]] ne {axil_clk clk} || [lsort [lrange $eastmost 2 3]] ne {axil_rst_n rst_n}} {
-    fail "the eastmost north pins are [lrange $eastmost 0 3], not the clocks and then the resets"
+  # The derivative has its clocks and resets westmost, in a fixed order.
+  if {$compact} {
+    set westmost [lmap item [lsort -real -index 1 $north_pins] { lindex $item 0 }]
+    if {[lrange $westmost 0 3] ne $clock_pins} {
+      fail "the westmost north pins are [lrange $westmost 0 3], not $clock_pins"
+    } else {
+      pass "clock entry at the northwest corner: [lrange $westmost 0 3]"
+    }
   } else {
-    pass "clock entry at the northeast corner: [lrange $eastmost 0 3]"
+    set eastmost [lmap item [lsort -real -decreasing -index 1 $north_pins] { lindex $item 0 }]
+    if {[lsort [lrange $eastmost 0 1]] ne {axil_clk clk} || [lsort [lrange $eastmost 2 3]] ne {axil_rst_n rst_n}} {
+      fail "the eastmost north pins are [lrange $eastmost 0 3], not the clocks and then the resets"
+    } else {
+      pass "clock entry at the northeast corner: [lrange $eastmost 0 3]"
+    }
   }
 }
 
@@ -453,6 +646,7 @@ if {$stage ne "floorplan"} {
   }
 
   set chained 0
+  set chain_members {}
   for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     set want [lindex $chain_clocks $chain]
     set net [[$block findBTerm scan_in\[$chain\]] getNet]
@@ -460,6 +654,7 @@ if {$stage ne "floorplan"} {
     set last ""
     set ended 0
     set clocks {}
+    set members {}
     while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
       set loads [scan_loads $net]
       set flops [lsearch -all -inline -index 0 $loads flop]
@@ -473,12 +668,15 @@ if {$stage ne "floorplan"} {
         break
       }
       set last [lindex $flops 0 1]
+      lappend members [$last getName]
       dict incr scan_flops $last
       incr length
       dict set clocks [clock_port [$last findITerm [expr {[$last findITerm CLK] ne "NULL" ? "CLK" : "CLK_N"}]]] 1
       set net [[$last findITerm Q] getNet]
     }
     incr chained $length
+    # the last flop of a broken chain feeds nothing
+    dict set chain_members $chain [expr {$ended ? $members : [lrange $members 0 end-1]}]
     if {!$ended} {
       fail "chain $chain does not reach scan_out\[$chain\]"
       continue
@@ -498,6 +696,29 @@ if {$stage ne "floorplan"} {
   }
   if {$left_out} {
     fail "$left_out of [dict size $scan_flops] scan flops are in no chain or in several"
+  }
+
+  # The derivative's CONFIG error flag comes from the patched RTL and must
+  # be shifted on the register clock's chain.
+  if {$compact} {
+    set flag [$block findInst $error_flag]
+    if {$flag eq "NULL"} {
+      fail "the layout has no error flag flop $error_flag"
+    } elseif {![regexp {^sky130_fd_sc_hd__se?df} [[$flag getMaster] getName]]} {
+      fail "the error flag $error_flag is a [[$flag getMaster] getName], not a scan flop"
+    } else {
+      set on {}
+      dict for {chain members} $chain_members {
+        set position [lsearch -exact $members $error_flag]
+        if {$position >= 0} { dict set on $chain [list [expr {$position + 1}] [llength $members]] }
+      }
+      set chain [lindex [dict keys $on] 0]
+      if {[dict size $on] != 1 || [lindex $chain_clocks $chain] ne "axil_clk"} {
+        fail "the error flag $error_flag is stitched into chains {[dict keys $on]}, not the axil_clk chain"
+      } else {
+        pass [format "error flag on chain %d (axil_clk), flop %d of %d" $chain {*}[dict get $on $chain]]
+      }
+    }
   }
   # spare flops stay off the chains
   set plain 0
@@ -566,9 +787,16 @@ if {$stage eq "placed"} {
     lappend logic [box_um [$inst getBBox]]
   }
   set mix [lsort [concat tie [setting LYSSA_SPARE_CELLS]]]
+  set register_mix {}
+  if {$compact} {
+    set register_mix [lsort [concat tie [setting LYSSA_REGISTER_SPARE_CELLS]]]
+  }
+  set register_clusters {}
   set places {}
   dict for {cluster kinds} $clusters {
-    if {[lsort $kinds] ne $mix} {
+    if {$compact && [lsort $kinds] eq $register_mix} {
+      lappend register_clusters $cluster
+    } elseif {[lsort $kinds] ne $mix} {
       fail "spare cluster $cluster holds [lsort $kinds], not $mix"
     }
     if {![dict exists $anchors $cluster]} continue
@@ -602,6 +830,59 @@ if {$stage eq "placed"} {
     fail [format "a logic cell lies %.0f um from its nearest spare cluster, over %.0f" $farthest $spare_reach]
   } else {
     pass [format "%d spare clusters, every logic cell within %.0f um of one" [dict size $clusters] $farthest]
+  }
+}
+
+# The derivative's register cluster stands beside the register block's read
+# decode: the cells within three gates of the data pins of the read data
+# flops, as the spare cell hook finds them.
+if {$stage eq "placed" && $compact} {
+  set decode {}
+  set seen [dict create]
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if {[string match u_regs.u_axil.s_axil_rdata* [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+      lappend frontier [[$inst findITerm D] getNet]
+    }
+  }
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {__s?e?df} [[$inst getMaster] getName]]} continue
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        lappend decode [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} { lappend next [$input getNet] }
+        }
+      }
+    }
+    set frontier $next
+  }
+
+  if {[llength $register_clusters] != 1} {
+    fail "[llength $register_clusters] spare clusters hold the register mix $register_mix, not one"
+  } elseif {[llength $decode] == 0} {
+    fail "no read decode cells found behind u_regs.u_axil.s_axil_rdata*"
+  } elseif {![info exists anchors] || ![dict exists $anchors [lindex $register_clusters 0]]} {
+    fail "register spare cluster [lindex $register_clusters 0] has no tie cell"
+  } else {
+    set centre_x [tcl::mathop::/ [tcl::mathop::+ {*}[lmap point $decode { lindex $point 0 }]] [llength $decode]]
+    set centre_y [tcl::mathop::/ [tcl::mathop::+ {*}[lmap point $decode { lindex $point 1 }]] [llength $decode]]
+    set cluster [lindex $register_clusters 0]
+    lassign [dict get $anchors $cluster] x0 y0 x1 y1
+    set distance [expr {hypot(($x0 + $x1) / 2 - $centre_x, ($y0 + $y1) / 2 - $centre_y)}]
+    if {$distance > $register_reach} {
+      fail [format "register spare cluster %s stands %.1f um from the centre of the read decode, over %.0f" \
+        $cluster $distance $register_reach]
+    } else {
+      pass [format "register spare cluster %s %.1f um from the centre of %d read decode cells" \
+        $cluster $distance [llength $decode]]
+    }
   }
 }
 

@@ -56,6 +56,13 @@ step scan-shift make scan-shift
 step equivalence make equivalence
 step equivalence-placed make equivalence-placed
 
+# the compact derivative: its flow through global placement with the early
+# sign-off and its floorplan check, and the proofs of its synthesized and
+# placed netlists against the patched RTL
+step flow-compact make ci-flow LAYOUT=compact
+step equivalence-compact make equivalence LAYOUT=compact
+step equivalence-placed-compact make equivalence-placed LAYOUT=compact
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -15,9 +15,16 @@ set ::clock_tree_built 1
 read_sdc $::env(LYSSA_ECO_SDC)
 set_propagated_clock [all_clocks]
 unset_timing_derate
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
-  -for_timing
+# A placed database has no wires, so its loads come from the placement
+# estimate with the platform's layer values.
+if {[info exists ::env(LYSSA_REACH_ESTIMATE)] && $::env(LYSSA_REACH_ESTIMATE)} {
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    -for_timing
+}
 
 proc centre {inst} {
   set box [$inst getBBox]
