@@ -11,7 +11,7 @@
 # -allow_congestion the route fails on any overflow that it cannot clear.
 # The compact derivative sizes the register half's drivers to the ECO drive
 # rule once more here: the hold repair's delay cells on the register inputs
-# broke the rule at up to 1.16 ns (run 025).
+# broke the rule at up to 1.16 ns (run 019, layout H).
 if {[info exists ::env(LYSSA_DRIVE_RULE)]} {
   set block [ord::get_db_block]
   set drive_stage routed

@@ -70,7 +70,9 @@ export LYSSA_BANK_SPREAD = 500
 # Hold repair margin set against the sign-off hold slack: the release 1.2
 # base repaired to 0.15 ns after global routing and signed off at +0.100 ns,
 # so routing and extraction took back 0.05 ns; 0.10 ns keeps that and as
-# much again (specification section 16.5).
+# much again. The derivative then signs off at about +0.1 ns; at 0.06 ns
+# it took 1,505 hold cells against 1,365 at 0.10 (run 019, layouts T and U),
+# so the margin stays (specification section 16.5).
 export HOLD_SLACK_MARGIN = 0.10
 
 # Register-half drivers sized so that their nets meet the ECO drive rule of
@@ -95,3 +97,7 @@ export LYSSA_BALANCE_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__c
 # Clock drivers whose earliest sink lies more than this (ns) before the
 # latest flop take delay cells to the middle of the window
 export LYSSA_SKEW_WINDOW = 0.55
+
+# A clock gate still this late (ns) after its branch is upsized moves onto
+# its tap's own net
+export LYSSA_GATE_HOIST = 0.5

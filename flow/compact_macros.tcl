@@ -48,9 +48,9 @@ set corner_free 0.2
 #   east_below   on the east edge, a channel below the macro named
 # Every macro stands on an edge, so that the logic keeps one open field in
 # the middle: tables floating there left their channel mouths and corners
-# over capacity in global routing (runs 018 and 019), and a corner closed
-# off by two macros held logic whose only way out was their channel (run
-# 020).
+# over capacity in global routing (run 018, layouts A and B), and a corner
+# closed off by two macros held logic whose only way out was their channel
+# (layout C).
 set rules {
   u_context.u_mn_i        west_south   {}                      {}
   u_context.u_mn_pb       west_above   u_context.u_mn_i        {}
@@ -362,7 +362,8 @@ foreach path $paths {
 # Pockets between two macros on the south edge, up to LYSSA_POCKET um wide,
 # get a soft blockage up to the lower of the two tops: logic placed in the
 # pocket between the context tables reached the middle only through the
-# pocket's mouth, which left met4 over capacity across it (run 022).
+# pocket's mouth, which left met4 over capacity across it (run 018,
+# layouts D and E).
 set pocket $::env(LYSSA_POCKET)
 set south_macros {}
 foreach path $paths {

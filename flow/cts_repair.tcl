@@ -421,6 +421,27 @@ foreach tap $lyssa_taps {
     set after [expr {[tcl::mathop::+ {*}[lmap pin $pins { arrival $pin clk }]] / [llength $pins]}]
     dict set gate_means $gate $after
     puts [format "cts_repair: %s flops from %.3f to %.3f ns against %.3f, branch at drive 8" $name $mean $after $target]
+    # In the compact derivative a gate still later than LYSSA_GATE_HOIST ns
+    # moves from its leaf onto the tap's own net, and the delay cells below
+    # then bring it back to the tap's mean: the binarizer's element word
+    # gate, whose 64 flops lie apart, took four levels behind it and stayed
+    # 0.66 ns late, the latest sink of the block. Moved at 0.2 ns, 55 gates
+    # loaded the taps' nets and every tap came later (run 019, layout K).
+    if {[info exists ::env(LYSSA_GATE_HOIST)] && $after - $target > $::env(LYSSA_GATE_HOIST)} {
+      set clock_pin [$gate findITerm CLK]
+      set leaf [$clock_pin getNet]
+      set tap_net [$block findNet $tap]
+      if {$leaf ne $tap_net} {
+        unset_dont_touch [get_nets [$leaf getName]]
+        unset_dont_touch [get_nets [$tap_net getName]]
+        $clock_pin disconnect
+        $clock_pin connect $tap_net
+        estimate_parasitics -placement
+        set hoisted [expr {[tcl::mathop::+ {*}[lmap pin $pins { arrival $pin clk }]] / [llength $pins]}]
+        dict set gate_means $gate $hoisted
+        puts [format "cts_repair: %s onto its tap's net, flops from %.3f to %.3f ns" $name $after $hoisted]
+      }
+    }
   }
   dict for {gate mean} $gate_means {
     if {$target - $mean <= $gate_margin} continue
@@ -496,7 +517,7 @@ foreach tap [dict keys $means] n $steps {
   # In the compact derivative (LYSSA_PAD_AT_TAP) the cells stand by the tap
   # driver instead: by a feed 900 um away, the last cell's net ran the
   # whole way through the crowded corridor east of the FIFO, mostly on met1
-  # (run 024).
+  # (run 019, layout G).
   if {[info exists ::env(LYSSA_PAD_AT_TAP)] && $::env(LYSSA_PAD_AT_TAP)} {
     lassign [box_centre [$driver getBBox]] x y
   }
@@ -535,14 +556,14 @@ if {$clk_mean - $register_mean > $::env(LYSSA_BALANCE_TOLERANCE)} {
 # ===========================================================================
 
 # In the compact derivative (LYSSA_SKEW_WINDOW) the balance above leaves
-# the flops spread over 0.80 to 0.96 ns (runs 025, 026 and 029): small gates of
-# the input stage come early and far gates late, in steps that the taps'
-# whole steps cannot follow. Each clock driver whose earliest flop lies more
-# than the window before the latest flop of either clock gets delay cells
-# ahead of its input, beside it, that bring it to the middle of the window:
-# to its edge, a difference of 0.1 ns took no cell, since one clkbuf_8
-# beside a driver adds more (runs 030 and 031). The latest flop, and so the
-# insertion delay, stays.
+# the sinks spread over 0.80 to 0.96 ns (run 019, layouts H, I, L and M):
+# small gates of the input stage come early and far gates late, in steps
+# that the taps' whole steps cannot follow. Each clock driver whose earliest
+# flop or SRAM clock pin lies more than the window before the latest flop
+# gets delay cells ahead of its input, beside it, that bring it to the
+# middle of the window: aimed at its edge, a difference of 0.1 ns took no
+# cell, since one clkbuf_8 beside a driver adds more (layouts N and O). The
+# latest flop, and so the insertion delay, stays.
 if {[info exists ::env(LYSSA_SKEW_WINDOW)]} {
   set window $::env(LYSSA_SKEW_WINDOW)
   set groups [dict create]
@@ -606,7 +627,8 @@ if {[sta::worst_slack_cmd max] < 0} {
 # The compact derivative (LYSSA_CTS_HOLD_MARGIN) repairs hold here only to
 # its own smaller margin and leaves the rest to the repair after global
 # routing, whose parasitics are nearer sign-off's: at the full margin here,
-# 507 of its 1,381 hold cells came from this estimate (run 025).
+# 507 of its 1,381 hold cells came from this estimate (run 019, layout
+# H).
 set cts_hold_margin [expr {[info exists ::env(LYSSA_CTS_HOLD_MARGIN)] ? $::env(LYSSA_CTS_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 repair_timing -hold -hold_margin $cts_hold_margin -match_cell_footprint -verbose
 detailed_placement

@@ -237,7 +237,7 @@ proc run_to {net from to prefix parity {least 1}} {
   # In the compact derivative (LYSSA_TRUNK_AVOID) a run goes y first where
   # that crosses less macro: x first, the trunk to taps beyond the
   # northeast macros had its stages legalized off them and was routed on
-  # met1 and met2 around them, off the trunk rule (run 023).
+  # met1 and met2 around them, off the trunk rule (run 019, layout F).
   set x_first 1
   if {[info exists ::env(LYSSA_TRUNK_AVOID)] && $::env(LYSSA_TRUNK_AVOID)} {
     if {[over_macros $x0 $y0 $x1 $y1 0] < [over_macros $x0 $y0 $x1 $y1 1]} { set x_first 0 }

@@ -9,8 +9,9 @@
 # corner carrying its load, the wire to the farthest cell of its nearest
 # cluster and one spare input (the specification's ECO rules). Drivers that
 # the placement estimate puts over LYSSA_DRIVE_RULE ns take the smallest
-# drive of their cell that meets it; the margin below 1.0 ns is for the
-# routed wire.
+# drive of their cell that meets it, or a buffer for their loads where none
+# does (scripts/drive_rule.py); the margin below 1.0 ns is for the routed
+# wire.
 
 # The spare hook sizes on the placement estimate; the global route hook
 # sets drive_stage to routed and sizes again on the routes, after the hold
@@ -87,18 +88,34 @@ close $output
 
 exec python3 $::env(LYSSA_ROOT)/scripts/drive_rule.py $listing/nets.txt $::env(LYSSA_DRIVE_RULE) > $listing/sizes.txt
 set resized 0
+set drive_buffers 0
 foreach line [split [string trim [read [set handle [open $listing/sizes.txt]]]] "\n"] {
   if {[string match "#*" $line]} {
     puts "drive_rule: [string range $line 2 end]"
     continue
   }
-  lassign $line name cell
+  lassign $line name cell buffer
+  set inst [$block findInst $name]
   if {$cell eq "-"} {
-    puts "drive_rule: no drive of [[[$block findInst $name] getMaster] getName] meets the rule at $name"
+    puts "drive_rule: no drive of [[$inst getMaster] getName] meets the rule at $name"
     continue
   }
-  [$block findInst $name] swapMaster [[ord::get_db] findMaster $cell]
-  incr resized
+  if {$cell ne [[$inst getMaster] getName]} {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    incr resized
+  }
+  if {$buffer eq ""} continue
+  # the driver keeps only the buffer, which takes every load
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/[[$output getMTerm] getName]]] \
+    -filter "direction == input"]
+  lassign [drive_centre $inst] x y
+  set units [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $buffer -load_pins $loads -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+    -buffer_name drive_${drive_stage}_$drive_buffers -net_name drive_${drive_stage}_${drive_buffers}_y
+  incr drive_buffers
 }
 close $handle
-puts "drive_rule: $drive_stage, [dict size $drive_nets] register-half nets, $resized drivers resized"
+puts "drive_rule: $drive_stage, [dict size $drive_nets] register-half nets, $resized drivers resized, $drive_buffers buffers"

@@ -12,7 +12,9 @@
 # pin (the drive rule of the specification's ECO rules), the smallest drive
 # of the same cell that meets it is printed as "INSTANCE CELL"; a hold delay
 # cell takes a stronger delay cell or buffer with at least its delay. A net
-# that no such cell meets is printed as "INSTANCE -". The last line counts
+# that no such cell meets takes its strongest drive and a buffer for its
+# loads, printed as "INSTANCE CELL BUFFER", where both then meet it, and is
+# printed as "INSTANCE -" otherwise. The last line counts
 # the nets, the resized drivers and the area that they add.
 
 import os
@@ -26,12 +28,14 @@ from eco_rule import PIN_FF, WIRE_FF_PER_UM, area, delay, transition, variants  
 # stronger delay cell or buffer of the least area that meets the rule and
 # keeps at least its delay, so that the hold repair stands.
 HOLD_CELLS = re.compile(r"sky130_fd_sc_hd__(dlygate|dlymetal)\w+$")
+BUFFERS = ["sky130_fd_sc_hd__buf_2", "sky130_fd_sc_hd__buf_4", "sky130_fd_sc_hd__buf_8", "sky130_fd_sc_hd__buf_16"]
+BUFFER_PIN_FF = 5.0
 SUBSTITUTES = ["sky130_fd_sc_hd__clkdlybuf4s15_2", "sky130_fd_sc_hd__clkdlybuf4s18_2",
                "sky130_fd_sc_hd__clkdlybuf4s25_2", "sky130_fd_sc_hd__clkdlybuf4s50_2",
                "sky130_fd_sc_hd__buf_2", "sky130_fd_sc_hd__buf_4"]
 
 nets_file, target = sys.argv[1], float(sys.argv[2])
-count = resized = unmet = 0
+count = resized = buffered = unmet = 0
 added = 0.0
 for line in open(nets_file):
     words = line.split()
@@ -55,8 +59,20 @@ for line in open(nets_file):
             added += area(candidate) - area(cell)
             break
     else:
-        print(inst, "-")
-        unmet += 1
+        # No drive of its own meets the rule: the strongest drive, or the
+        # cell itself for a hold delay cell, drives a buffer that takes the
+        # loads, where both then meet it.
+        strongest = cell if HOLD_CELLS.match(cell) else (variants(cell) or [cell])[-1]
+        near = BUFFER_PIN_FF + WIRE_FF_PER_UM * farthest + PIN_FF
+        for buffer in BUFFERS:
+            if transition(buffer, total / 1000.0) <= target and transition(strongest, near / 1000.0) <= target:
+                print(inst, strongest, buffer)
+                buffered += 1
+                added += area(strongest) - area(cell) + area(buffer)
+                break
+        else:
+            print(inst, "-")
+            unmet += 1
 if count == 0:
     sys.exit("drive_rule: no nets read")
-print(f"# {count} nets, {resized} drivers resized (+{added:.1f} um2), {unmet} unmet")
+print(f"# {count} nets, {resized} drivers resized, {buffered} buffered (+{added:.1f} um2), {unmet} unmet")
