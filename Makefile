@@ -83,7 +83,7 @@ SRAM_VIEWS := $(foreach macro,sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kby
 HELD_OLD   := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(abspath $(FLOORPLAN_HOOKS)) $(SRAM_VIEWS)
 
 FLOW = mkdir -p $(WORK) && env LYSSA_SCAN_FREE=1 LYSSA_BUILD=$(abspath $(BUILD)) \
-  $(MAKE) --no-print-directory -C $(WORK) -f $(FLOW_HOME)/Makefile \
+  $(MAKE) --no-print-directory -j1 -C $(WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(WORK) NUM_CORES=$(THREADS) $(FLOW_TOOLS) \
   $(addprefix -o ,$(HELD_OLD))
 
@@ -495,7 +495,9 @@ scan-shift: $(SCAN_DEF) $(VIEWS)/views.done
 # checks in three lanes: sign-off runs in two, at most two at a time since
 # each takes up to about 15 GB, and the own checks and the ECO's layout
 # steps in the third. Every step runs unless a step that it needs failed,
-# and any failure fails the target. SIGNOFF_ARGS=--record adds the runs'
+# and any failure fails the target. Within a lane each step runs alone, and
+# the stock flow's make takes no parallel jobs, whose stage targets are made
+# as side effects of one another. SIGNOFF_ARGS=--record adds the runs'
 # figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS := 6
@@ -509,10 +511,10 @@ signoff:
 	exit $$status
 
 layout-base:
-	$(MAKE) --no-print-directory gds LAYOUT=base THREADS=$(BASE_THREADS)
+	$(MAKE) --no-print-directory -j1 gds LAYOUT=base THREADS=$(BASE_THREADS)
 
 layout-compact:
-	$(MAKE) --no-print-directory gds LAYOUT=compact THREADS=$(BASE_THREADS)
+	$(MAKE) --no-print-directory -j1 gds LAYOUT=compact THREADS=$(BASE_THREADS)
 
 # first lane: the base at both grades, then the ECO at 83 MHz
 so-base-75:
@@ -535,24 +537,24 @@ so-eco-75: eco-prep | so-compact
 # derivative's own checks and the ECO's own checks and views
 checks-base:
 	status=0; \
-	$(MAKE) --no-print-directory base-digest || status=1; \
-	$(MAKE) --no-print-directory layout-checks LAYOUT=base THREADS=2 || status=1; \
+	$(MAKE) --no-print-directory -j1 base-digest || status=1; \
+	$(MAKE) --no-print-directory -j1 layout-checks LAYOUT=base THREADS=2 || status=1; \
 	exit $$status
 
 eco-prep: | checks-base
-	$(MAKE) --no-print-directory eco-synth LAYOUT=base THREADS=2
-	$(MAKE) --no-print-directory eco-layout LAYOUT=base THREADS=$(BASE_THREADS)
-	$(MAKE) --no-print-directory eco-equivalence LAYOUT=base THREADS=2
-	$(MAKE) --no-print-directory eco-equivalence-negative LAYOUT=base THREADS=2
-	$(MAKE) --no-print-directory eco-bench LAYOUT=base
+	$(MAKE) --no-print-directory -j1 eco-synth LAYOUT=base THREADS=2
+	$(MAKE) --no-print-directory -j1 eco-layout LAYOUT=base THREADS=$(BASE_THREADS)
+	$(MAKE) --no-print-directory -j1 eco-equivalence LAYOUT=base THREADS=2
+	$(MAKE) --no-print-directory -j1 eco-equivalence-negative LAYOUT=base THREADS=2
+	$(MAKE) --no-print-directory -j1 eco-bench LAYOUT=base
 
 checks-compact: | eco-prep
-	$(MAKE) --no-print-directory layout-checks LAYOUT=compact THREADS=2
+	$(MAKE) --no-print-directory -j1 layout-checks LAYOUT=compact THREADS=2
 
 eco-post: eco-prep | checks-compact
 	status=0; \
-	$(MAKE) --no-print-directory eco-checks LAYOUT=base || status=1; \
-	$(MAKE) --no-print-directory eco-handoff LAYOUT=base || status=1; \
+	$(MAKE) --no-print-directory -j1 eco-checks LAYOUT=base || status=1; \
+	$(MAKE) --no-print-directory -j1 eco-handoff LAYOUT=base || status=1; \
 	exit $$status
 
 # Sign-off and the own checks of the layout that LAYOUT names, one after
@@ -623,7 +625,7 @@ ECO_REPORTS  := $(ECO)/reports
 ECO_HANDOFF  := $(ECO)/handoff
 
 ECO_FLOW = mkdir -p $(ECO_WORK) && env LYSSA_BUILD=$(abspath $(BUILD)) \
-  $(MAKE) --no-print-directory -C $(ECO_WORK) -f $(FLOW_HOME)/Makefile \
+  $(MAKE) --no-print-directory -j1 -C $(ECO_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(THREADS) $(FLOW_TOOLS)
 
 .PHONY: eco eco-steps eco-rtl eco-synth eco-layout eco-equivalence eco-equivalence-negative eco-bench eco-signoff
