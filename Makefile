@@ -406,8 +406,11 @@ handoff-check-negative:
 # The README's picture of the routed layout, cells colored by unit; the
 # picture is committed, and this target writes it again.
 .PHONY: picture
+PICTURE_base    := doc/images/layout.png
+PICTURE_compact := doc/images/compact.png
+
 picture:
-	python3 scripts/layout_picture.py $(FINAL_DEF) $(VIEWS) doc/images/layout.png 900
+	python3 scripts/layout_picture.py $(FINAL_DEF) $(VIEWS) $(PICTURE_$(LAYOUT)) 900
 
 # ===========================================================================
 # Checks
