@@ -2,16 +2,17 @@
 .. 019-compact-clock.rst: clock trunk and skew of the compact derivative
 .. ---------------------------------------------------------------------------
 
-=============================================
+===============================================
 Run 019: clock trunk and skew of the derivative
-=============================================
+===============================================
 
 Run 019 took layout F of run 018 through detailed routing and the project's
-trunk check and clock report, in layouts F to R. Layouts F, G, H and R ran
+trunk check and clock report, in layouts F to U. Layouts F, G, H and R ran
 with ``make LAYOUT=compact gds THREADS=8`` in the working checkout; I to Q
 ran at four threads in scratch copies, two side by side, and were judged by
-the clock report alone, whose figures do not depend on the router's threads
-beyond a few picoseconds. The clock report reads the slow corner with the
+the clock report alone. Placement and routing depend on the thread count,
+so only the layouts at eight threads stand for the release; layout S ran at
+six, and its figures differ from R's by that as well as by its change. The clock report reads the slow corner with the
 kit's max rules (limits 3.5 ns and 0.7 ns); release 1.2 reads 3.443 ns and
 0.634 ns there.
 
@@ -44,7 +45,8 @@ Layout       Change                                             Insertion   Skew
 H            as above                                           3.450 ns    0.801    input stage ``block_last`` 2.648, binarizer
                                                                                      ``el_word`` 3.450
 I            bank gates joined within 250 um in place of 500    3.474       0.960    binarizer ``entry_aux`` 2.514
-J            3 by 3 clusters                                    not built, the tree hook stopped on a trunk net (ODB-0373)
+J            3 by 3 clusters                                    not built   -        the tree hook stopped on a trunk net
+                                                                                     (ODB-0373)
 K            a gate still late after upsizing moved onto its    3.529       0.816    55 gates moved, every tap later
              tap's net
 L            a clkbuf_8 after the clkbuf_2 among the balance    3.473       0.859    binarizer ``cur_mvd`` 2.614
@@ -57,6 +59,10 @@ P            window 0.55 ns, cells to the window's middle       3.462       0.74
 Q            as P, window 0.50 ns                               3.458       0.734    SRAM pin 2.725
 R            as P, the SRAMs' clock pins in the window          3.460       0.623    binarizer ``line_rd_q`` 2.837,
                                                                                      ``el_word`` 3.460
+S            as R, buffers where no drive meets the drive rule  3.503       0.629    six threads; insertion over the limit
+T            as S, a gate still 0.5 ns late after upsizing      3.213       0.561    window ``g_entry[65].valid`` latest;
+             moved onto its tap's net                                                the window took 40 cells
+U            as T, hold margin 0.06 ns after global routing     3.220       0.571    1,505 hold cells against 1,365
 ============ ================================================== =========== ======== ============================================
 
 In layout H the flops of each clock gate lay within 0.03 ns of each other,
@@ -78,4 +84,24 @@ the window is not the routed skew. The latest sink, and so the insertion
 delay, stays where the balance left it: 3.460 ns, 17 ps over release 1.2's
 3.443 ns and within the 3.5 ns limit.
 
-Layout R was then signed off: run 020.
+Layout R was signed off by the sign-off command alone (``signoff run
+signoff/lyssa_cabac_compact.toml -j 6``, 20 minutes): 29 checks passed and
+the record check failed, as the first run of a new level has no row in
+``runs/signoff.csv``; setup +0.400 ns at ss, hold +0.097 ns at ff, power
+96.775 mW. Its own checks passed but for the drive rule: two register-half
+nets over 1.0 ns on the placed database and two on the routed one, an
+``and2_4`` with 204 fF and a hold delay cell ``dlygate4sd3_1``, which no
+drive of their own cells brings within it. Its hold repair took 1,263
+cells.
+
+Layout S buffered those nets, and both drive-rule checks passed, but its
+insertion delay read 3.503 ns. The latest sink was the element word gate
+again. Layout T moved that one gate, which stayed 0.66 ns late after its
+branch was upsized, from its leaf onto the tap's own net; the balance then
+brought it back to its tap's mean, the latest sink became a window entry at
+3.213 ns, and the skew window had only 29 drivers to lift. Its hold repair
+took 1,365 cells, and derated timing read +0.636 ns setup at ss and +0.096
+ns hold at ff. Layout U, with the repair margin after global routing at
+0.06 ns in place of 0.10, took 1,505 hold cells, so the margin stayed at
+0.10 ns. Layout T is the layout of release 1.4, built again in run 020.
+Layouts S to U ran at eight threads in scratch copies, S at six.
