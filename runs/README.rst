@@ -30,6 +30,9 @@ Run   Stage reached   WNS     TNS    Hold   Overflow   DRC       Area (um2)
 015   slack, power    +0.161  0      +0.115 0          n/a       n/a
 016   sign-off        +0.231  0      +0.100 0          0         2,545,417
 017   sign-off, ECO   +0.229  0      +0.100 0          0         2,545,417
+018   GDS (layout F)  n/a     n/a    n/a    0 (F)      0 (F)     n/a
+019   sign-off        +0.400  0      +0.097 0          0         2,539,665
+020   sign-off        +0.636  0      +0.082 0          0         2,536,188
 ===== =============== ======= ====== ====== ========== ========= ============
 
 Area is the instances' area (cells and macros) in run 001, and cell area after
@@ -69,3 +72,13 @@ ECO failed sign-off at both grades.
 Run 017 is the release run of release 1.3: ``make signoff`` of the base and
 of the metal-only ECO at both grades from a clean clone, and ``.ci/run``.
 Its slack is that of the ECO's 83 MHz variant (+0.741 ns at 75 MHz).
+Runs 018 to 020 are those of the compact derivative, ``lyssa_cabac_compact``.
+Run 018 tries six macro plans, A to F, to global routing; its overflow and
+DRC are layout F's, and plans A to E left 8 to 134 gcell edges over
+capacity. Run 019 takes layout F through the clock trunk and skew in
+layouts F to U; its row is layout R, signed off by the sign-off command
+alone, which failed only its record check. Run 020 is the release run of
+release 1.4: ``make signoff`` of the block, its ECO and the derivative from
+a clean clone, and ``.ci/run``. Its row is the derivative's; the block's
+figures equal run 017's. The derivative's area is its cell and SRAM area
+from the sign-off command.

@@ -55,3 +55,17 @@ lyssa_cabac_83mhz-eco,setup_slack_ns,0.228968
 lyssa_cabac_83mhz-eco,synth_cells,41683
 lyssa_cabac_83mhz-eco,timed_endpoints,48351
 lyssa_cabac_83mhz-eco,wire_length_um,3.88945e+06
+lyssa_cabac_compact,bench_bins_per_cycle,1.919
+lyssa_cabac_compact,cell_area_um2,610063
+lyssa_cabac_compact,core_area_um2,4.09957e+06
+lyssa_cabac_compact,die_area_um2,4.195e+06
+lyssa_cabac_compact,excepted_endpoints,8
+lyssa_cabac_compact,exceptions,10
+lyssa_cabac_compact,hold_slack_ns,0.081942
+lyssa_cabac_compact,max_delays_ns,5
+lyssa_cabac_compact,period_ns,13.333
+lyssa_cabac_compact,power_mw,96.0019
+lyssa_cabac_compact,setup_slack_ns,0.635795
+lyssa_cabac_compact,synth_cells,41133
+lyssa_cabac_compact,timed_endpoints,48353
+lyssa_cabac_compact,wire_length_um,4.01073e+06
