@@ -24,7 +24,9 @@ before its layout was built, E1 to E11 from the plan of
 release 1.2, the 83 MHz grade, whose cases E1 to E6 were worked through the
 plan before its layout was built, and from its layouts, and F1 to F8 from the
 plan of release 1.3, the metal-only ECO, whose cases F1 to F6 were worked
-through the plan before the ECO was built.
+through the plan before the ECO was built, and G1 to G10 from the plan of
+release 1.4, the compact derivative: G1 to G4 are the findings of its
+review and G5 to G10 the cases that its plan had to answer.
 
 .. list-table::
    :header-rows: 1
@@ -542,3 +544,91 @@ through the plan before the ECO was built.
        (specification 15.5); the release 1.2 base misses it on 22 of the
        register half's 475 nets.
      - ``make eco-reach``, run 017
+   * - G1
+     - A spare cluster inside the register block alone cannot meet the drive
+       rule: a write-decode o21ai_0 100 um from the cluster carries about
+       34 fF and rises in 1.86 ns at ss.
+     - moderate
+     - The derivative sizes the register half's drivers to the rule after
+       placement and again after the repairs, swaps the hold repair's delay
+       cells there for stronger ones of no less delay, and buffers the loads
+       where no drive of a cell meets it (specification 16.6), besides the
+       cluster by the read decode.
+     - ``make eco-reach-placed`` and ``eco-reach-routed``, run 020
+   * - G2
+     - A change to a shared script moves the base: a register-block mix added
+       to the spare list lengthens every cluster row and moves base clusters
+       near macros, and both ECO variants still report 0 changes against the
+       drifted start, since the MD5 is only printed.
+     - serious
+     - The register cluster has a mix of its own that only the derivative
+       sets. ``make signoff`` compares the base's routed DEF and database
+       with run 016's sums, and the ECO layout step fails on a start with
+       other sums.
+     - ``make base-digest`` and ``eco-layout``, run 020
+   * - G3
+     - The own checks and hand-off loop over both grades: a derivative built
+       to 13.333 ns fails derated timing at 12.0 ns and ships an 83 MHz
+       folder for a product without that grade.
+     - serious
+     - Each layout has its own grade list; the derivative's is 75 MHz alone,
+       for synthesis, the flow's SDC, the tree hooks, the own checks and the
+       hand-off, which holds one grade folder.
+     - ``make layout-checks LAYOUT=compact``, run 020
+   * - G4
+     - Roots stepped 12 um west of a north-west clock pin land outside the
+       core.
+     - moderate
+     - Gated roots step from the clk root towards the middle of the core;
+       roots stand in the top row under their pins.
+     - trunk check and floorplan check, run 020
+   * - G5
+     - The derivative's die sized on a netlist built to 83 MHz, or on one
+       without the flag.
+     - moderate
+     - The die is sized by ``scripts/outline_size.py`` on the patched RTL's
+       netlist at 75 MHz; the floorplan check reads 60.1% at the floorplan.
+     - floorplan check, run 020
+   * - G6
+     - A macro plan that keeps the base's west column for pins that now
+       enter from the north puts the top lines and coefficient buffer far
+       from ``syn_*`` and the coder's trunk across the die.
+     - moderate
+     - Macro rules of the derivative's data flow: coefficient buffer and
+       top lines on the north edge and in the north-east corner, every SRAM
+       on an edge (specification 16.2).
+     - floorplan check, runs 018 and 020
+   * - G7
+     - The flag flop left off its chain, or a chain that ends on a
+       synchronizer's first stage.
+     - serious
+     - The flag is a synthesized flop, swapped and stitched into the
+       ``axil_clk`` chain; the floorplan check finds it on chain 7 and fails
+       a copy with its scan input cut, and the chain ends stay off the
+       synchronizers.
+     - floorplan check and its spoilt copies, scan shift 8 of 8, run 020
+   * - G8
+     - The derivative's routed netlist proved against the unpatched RTL, or
+       the ECO bench run only on RTL.
+     - serious
+     - The proofs take the patched RTL of the derivative's design file, and
+       the three locked benches run on the routed netlist of the hand-off.
+     - ``make equivalence-routed`` and ``routed-bench``, run 020
+   * - G9
+     - A hold cut bought by giving margin away: a repair margin below what
+       routing and extraction take back, so hold passes at placement and
+       fails at sign-off, or shift hold left to a later stage.
+     - serious
+     - The repair after global routing keeps 0.10 ns against the 0.05 ns
+       that routing and extraction took back in release 1.2; the repair
+       after the tree works to its own smaller margin; shift paths are
+       repaired in the same passes, since the flow's SDC leaves scan_en
+       free.
+     - sign-off hold at ff in both modes and derated timing, run 020
+   * - G10
+     - The base's mask set moved by a setting that both layouts read.
+     - serious
+     - The derivative's settings stand in ``flow/compact.mk`` and enter the
+       hooks only through branches that the base's configuration never
+       sets; the base's sums are compared in every ``make signoff``.
+     - ``make base-digest``, run 020

@@ -12,8 +12,10 @@ Lyssa-CABAC Integration Notes
 Lyssa-CABAC is delivered as one hardened block, ``lyssa_cabac``, of
 2,925.14 x 1,958.40 um with eight SRAM macros inside. The ports, token format
 and registers are given in the interface document (Lyssa-CABAC Interface).
-This document gives what the chip must provide around the block and how the
-views were checked. Its figures come from the release run, run 010, unless
+Release 1.4 also delivers the compact derivative, the same module in a
+square outline of 2,048.17 um a side with another pin plan, for a second SoC
+slot (section 12). This document gives what the chip must provide around the
+block and how the views were checked. Its figures come from the release run, run 010, unless
 another run is named.
 
 2 Pins
@@ -449,3 +451,67 @@ Patterns must be generated from the ECO netlist with the flag as a source of
 unknown values, and the capture of ``s_axil_rdata[31]`` masked where the
 select is high. Patterns of release 1.2 would fail good dies there. The ECO's
 own cells are not covered by scan; the ECO testbench covers their function.
+
+12 Release 1.4: the compact derivative
+======================================
+
+Release 1.4 adds the compact derivative ``lyssa_cabac_compact`` for a second
+SoC slot: the function of release 1.3, CONFIG bit 31 included, in a square
+outline with a pin plan of its own, at 75 MHz alone (specification, section
+16). The block of releases 1.2 and 1.3 is unchanged and is still delivered
+beside it. What differs for the chip is listed in the following table.
+
+=========================== ================================================================
+Item                        Derivative
+=========================== ================================================================
+module                      ``lyssa_cabac``, with the ports, pin names and widths of the
+                            block; one product takes one of the two layouts
+outline                     2,048.17 x 2,048.17 um (4,195,000 um2), core 10.12 um inside
+                            to the west and 10.88 um to the south
+grade                       75 MHz alone: ``clk`` 13.333 ns, ``axil_clk`` 26.666 ns
+register map                as release 1.3: CONFIG bit 31 reads ERROR_SEEN
+supplies                    VDD and VSS on met5 straps, as the block
+routing layers              signals met1 to met4, grid met4 and met5, as the block
+=========================== ================================================================
+
+12.1 Pins
+---------
+
+The clock generator lies off the north-west corner of the derivative's
+slot, the mode-decision pipeline to the north, the stream DMA to the east
+and the CPU interconnect to the west. The pins follow, as the pin order
+file ``lyssa_cabac_pins.csv`` of the hand-off lists them.
+
+========================================= ======= ================================ ======
+Pins                                      Edge    Place                            Layer
+========================================= ======= ================================ ======
+clk, axil_clk, rst_n, axil_rst_n          north   westmost, from 40.25 um in this  met2
+                                                  order, 4.6 um apart
+syn_valid, syn_ready, syn_data            north   0.20 to 0.60 of the edge         met2
+m_axis_*                                  east    0.46 to 0.54 of the edge         met3
+s_axil_*                                  west    0.55 to 0.85 of the edge         met3
+scan_en, scan_mode, scan_in, scan_out     west    0.45 to 0.52 of the edge         met3
+========================================= ======= ================================ ======
+
+Shares count from the west or the south. The port budgets and the driving
+cells and loads of the block's limits apply unchanged.
+
+12.2 Views
+----------
+
+``make handoff LAYOUT=compact`` writes one grade folder,
+``build/compact/handoff/75mhz/``, with the files of section 9 written from the
+derivative's layout, and ``make handoff-check LAYOUT=compact`` reads it back
+by the same check; there is no 83 MHz folder. The netlist is proved equal to
+the patched RTL of ``build/compact/rtl`` with scan held off, and the spares
+let off by name; the netlist holds 52 spare clusters (``spare_00`` to
+``spare_51``), the last of them the register block's.
+
+12.3 Manufacturing test
+-----------------------
+
+The derivative has eight scan chains like the block, seven on ``clk`` and
+one on ``axil_clk``; the ERROR_SEEN flop is a scan flop on the
+``axil_clk`` chain, so the caution of section 11.3 does not apply to the
+derivative. Patterns come from the derivative's netlist; the block's do not
+fit it.

@@ -17,7 +17,10 @@ token format and registers are given in the interface document (Lyssa-CABAC
 Interface). The block is one flat level, ``lyssa_cabac``, on sky130hd with
 eight SRAM macros, closing at 75 MHz at ss, 1.60 V, 100 C with 5% OCV and the
 aging derates. Since release 1.2 the same layout is also signed off as an
-83 MHz speed grade, with a core clock of 12.0 ns (section 14).
+83 MHz speed grade, with a core clock of 12.0 ns (section 14). Release 1.4
+adds a second level beside it, the compact derivative
+``lyssa_cabac_compact``: the function of release 1.3 in a square outline with
+a pin plan of its own, signed off at 75 MHz (section 16).
 
 The RTL is frozen at commit a1e342d. A later change to rtl/ needs a reason
 from a report, a review finding or a failing test, given in its commit message.
@@ -3006,3 +3009,335 @@ Cell mix. The release 1.3 ECO took seven of the cluster's fifteen cells,
 both nand2 and both nor2 among them. A cluster for the register block holds
 three nand2, three nor2, two inv, two mux2 and a buf_4 besides its flop,
 so that a second register change and a repeater fit in it.
+
+
+16 Release 1.4: the compact derivative
+======================================
+
+Release 1.4 adds a second level beside the released block: the compact
+derivative ``lyssa_cabac_compact``, the function of release 1.3 in a square
+outline for a second SoC slot, signed off at 75 MHz alone. Its top module is
+``lyssa_cabac``, and its ports, modes, clocks, port budgets and limits are
+those of the block at 75 MHz, with a die area of at most 4,320,000 um2. The
+released design, the release 1.2 base with its release 1.3 ECO, is built
+and signed off beside it unchanged: its routed DEF and database must come
+out with the MD5 sums of run 016, and ``make signoff`` fails otherwise. The
+derivative's settings are those of ``flow/compact.mk``, which takes the
+block's and changes only those named in this section, and its hooks are
+those of the block with branches that the base never enters. Every make
+target takes ``LAYOUT=compact`` for the derivative, with its own build
+folder.
+
+16.1 Function and outline
+-------------------------
+
+The derivative's RTL is the frozen RTL with the ECO's patch of section 15
+applied by make to a copy, so that CONFIG bit 31 (ERROR_SEEN) is an
+ordinary flop: synthesized, swapped for its scan twin and stitched into the
+``axil_clk`` chain (flop 128 of 184 in the placed layout of run 020). The locked
+top-level bench, the locked extra bench and the locked ECO bench run on this
+RTL in sign-off and on the routed netlist in ``make routed-bench``; the
+synthesized, placed and routed netlists are proved equal to the patched RTL,
+and mutants and coverage are judged on it. The netlist is synthesized to
+the 75 MHz constraints, to which the layout is built.
+
+The outline is a square sized at 60% starting utilization of that netlist,
+by the definition of section 6.1: every instance counted at the floorplan,
+flops at the size of their scan twins, one well tap for every 28 um of row
+outside the macro halos, and the eight SRAMs. ``scripts/outline_size.py``
+writes the following table from the synthesized netlist's cell report, and
+the flow takes the die and core as fixed settings.
+
+=============================== ============= ======================================
+Item                            Area (um2)    Count
+=============================== ============= ======================================
+Standard cells, flops as scan   500,331       41,133 cells, 10,737 flops
+Well taps                       33,040        estimate, one cell for every 28 um of
+                                              row outside the macro halos
+SRAMs                           1,926,125     8 macros
+Total                           2,459,496
+Core                            4,099,569     2,023.08 x 2,026.40 um, 60.0% used
+Die                             4,195,000     2,048.17 x 2,048.17 um
+=============================== ============= ======================================
+
+The core lies 10.12 um inside the die to the west and 10.88 um to the south,
+on the 0.46 um site and the 2.72 um row. The floorplan check reads 60.1% at
+the floorplan, with the taps as placed. A netlist synthesized to 83 MHz
+would size another die, and one without the flag a smaller one; the
+derivative has neither.
+
+16.2 Macros
+-----------
+
+In the SoC slot of the derivative, the mode-decision pipeline lies to the
+north, the stream DMA to the east and the CPU interconnect to the west. The
+macro places follow that data flow: syntax enters from the north into the
+input stage and the binarizer, the stream leaves to the east from the
+packer's FIFO, and the m,n tables are loaded through the register block
+from the west. ``flow/compact_macros.tcl`` finds each SRAM by its instance
+and places it by a rule, relative to the core, the pin spans and the macros
+placed before it; no place is taken from the base's plan, and no macro
+placer stands in. The places are listed in the following table, with the
+lower left corner in die coordinates.
+
+======================== ======== ================ ====== ==================== ==============================================
+Instance                 Macro    Rule             Mirror Origin (um)          Reason
+======================== ======== ================ ====== ==================== ==============================================
+u_context.u_mn_i         32x512   west_south       R180   10.12, 10.88         m,n loads from the west; port 0 only, so
+                                                                               flush with both edges, pins inwards
+u_context.u_mn_pb        32x512   west_above       R180   10.12, 467.46        the other m,n table, a channel above
+u_context.u_table1       8x1024   south_after      MX     733.70, 51.14        context tables beside the m,n tables that
+                                                                               initialize them, on the south edge
+u_context.u_table0       8x1024   southeast        MX     1,537.78, 51.14      the second table in the corner
+u_packer.u_out_fifo      32x256   east_above       R0     1,513.40, 541.70     stream out to the east, beside its pins
+u_input.u_coef_buffer    32x256   north_span       R0     414.92, 1,597.40     syntax in from the north, under the start of
+                                                                               the syntax pins, out of the clock corner
+u_binarizer.u_top_line0  32x512   northeast        R0     1,310.08, 1,578.36   the binarizer's top lines beside the syntax
+                                                                               and the coefficient buffer
+u_binarizer.u_top_line1  32x512   east_below       R0     1,310.08, 1,116.06   the second line a channel below the first
+======================== ======== ================ ====== ==================== ==============================================
+
+The mirrors are chosen as in section 6.2: no used pin on a core edge that a
+macro touches, then the most pins facing inwards. A side near the core edge
+is flush or a channel away, channels are 40 um at least, halos 10 um, and
+every macro off the core edge stands on the 6.9 um tile rule of section
+6.2. Every SRAM stands on an edge, so that the logic keeps one open field
+in the middle: plans with the context tables floating in the middle
+overflowed at their channel mouths (run 018, layouts A and B). The pocket
+of 349 um between the two context tables on the south edge carries a soft
+blockage, because logic placed there reached the middle only through the
+pocket's mouth, which overflowed met4 along the tables' tops (layouts D and
+E). The north-west fifth of the core is kept free of macros for the clock
+entry. A plan that kept the base's west column, for pins that now enter
+from the north, would put the top lines and the coefficient buffer far from
+``syn_*`` and draw the coder's trunk across the die; the plan above has
+none of that.
+
+16.3 Pins
+---------
+
+Pins are grouped by interface and edge as listed in the following table.
+Spans are shares of the die edge, counted from the west or from the south,
+and stand in ``flow/compact.mk`` (``LYSSA_PIN_SPANS``), which the pin and
+macro hooks and the floorplan check read.
+
+========================================= ======= ====================== ======
+Pins                                      Edge    Span                   Layer
+========================================= ======= ====================== ======
+clk, axil_clk, rst_n, axil_rst_n          north   westmost, in this      met2
+                                                  order from 40.25 um
+syn_valid, syn_ready, syn_data            north   0.20 to 0.60           met2
+m_axis_*                                  east    0.46 to 0.54           met3
+s_axil_*                                  west    0.55 to 0.85           met3
+scan_en, scan_mode, scan_in, scan_out     west    0.45 to 0.52           met3
+========================================= ======= ====================== ======
+
+The clock entry pins stand 4.6 um apart. Signals route on met1 to met4,
+clocks on met3 and met4, and the grid on met4 and met5, as in the block.
+The stream pins lie in the 177 um between the FIFO and the lower top line.
+
+16.4 Clock
+----------
+
+The clock trunk follows section 7 with five changes, each in a branch of the
+block's hooks that the base does not enter.
+
+- Roots are placed from the queried clock pins, in the top row under the
+  north-west pins and inside the core. The gated roots step from the clk
+  root towards the middle of the core, east here, so that none lands
+  outside the core.
+- A trunk run goes y first where that crosses less macro: x first, the
+  runs to the taps beyond the north-east macros had their stages
+  legalized off the macros and were routed on met1 and met2 round them
+  (run 019, layout F).
+- A gated run takes at least three stages, so that a gated tap near the
+  pins is still fed two buffer levels from the pin, and a tap's balance
+  cells stand beside its driver, not by its feed: by a feed 900 um away,
+  the last cell's net ran through the corridor east of the FIFO on met1
+  (layout G).
+- A clock gate whose flops still come 0.5 ns after its tap's mean once its
+  branch is upsized moves from its leaf onto the tap's own net, and the
+  gate balance then brings it back to the mean. One gate moves: the
+  binarizer's element word gate, whose 64 flops lie apart, came 0.66 ns
+  late behind four levels of its tree and was the block's latest sink
+  (layouts H to S). Moved at 0.2 ns, 55 gates loaded the taps' nets and
+  every tap came later (layout K).
+- After the taps are balanced, every clock driver whose earliest flop or
+  SRAM clock pin lies more than 0.55 ns, on the placement estimate, before
+  the latest flop takes delay cells beside it that bring it to the middle
+  of that window. The balance alone left 0.80 to 0.96 ns (layouts H, I, L
+  and M), since the input stage's small gates came early and the shortest
+  balance cell beside a gate adds more than their difference.
+
+The results of the routed layout of release 1.4 (run 020) are given in the
+following table, beside release 1.2.
+
+=============================== ============ ============ ============
+Figure                          Release 1.2  Derivative   Limit
+=============================== ============ ============ ============
+insertion, ss, kit max rules    3.443 ns     3.213 ns     3.5 ns
+skew, ss, kit max rules         0.634 ns     0.561 ns     0.7 ns
+trunk rule, clk and axil_clk    met          met, 46 and  no segment
+                                             7 nets       off the rule
+gates moved onto their tap      none         1
+skew-window cells               none         40, at 29
+                                             of 891
+                                             drivers
+=============================== ============ ============ ============
+
+The latest sink is a context window entry's valid flop, and the earliest a
+binarizer flop at 2.652 ns.
+
+16.5 Hold repair
+----------------
+
+Section 15.4 traced the hold repair of release 1.2 and named three changes
+for the next base. The derivative makes two of them and a third of its own.
+
+- Bank gates join taps by the register groups that they exchange data
+  with. The trunk hook counts, for each pair of bank gates, the paths from
+  the flops of one to the flops of the other within four gates, merges the
+  pairs of eight paths or more in order of their paths while the merged
+  gates stay within 500 um of their centre, and gives each merged set the
+  cluster nearest its centre (78 of 100 bank gates joined, run 020).
+- The margin of the repair after global routing is set against the
+  sign-off hold slack, not taken as 0.15 ns. Release 1.2 repaired to
+  0.15 ns and signed off at +0.100 ns, so routing and extraction took back
+  0.05 ns; the derivative repairs to 0.10 ns. At 0.06 ns it took more hold
+  cells, not fewer (run 019, layout U), so 0.10 ns stays.
+- The repair after the tree works to no margin, and leaves the margin to
+  the repair after global routing, whose parasitics are nearer sign-off's.
+- The gated roots branched from the free trunk below its hub were not
+  tried.
+
+Shift paths are repaired in the same passes, since the flow's SDC leaves
+``scan_en`` free. ``make hold-classes-compact`` classes the derivative's hold
+cells beside release 1.2's in the following table (run 020).
+
+======================== ======= ========== ============ ============
+Class                    1.2     Derivative Arrival      Arrival
+                         cells   cells      diff., 1.2   diff., deriv.
+======================== ======= ========== ============ ============
+across taps              1,204   701        0.199 ns     0.245 ns
+scan shift               204     190        0.212 ns     0.226 ns
+gated to gated, one tap  117     97         0.147 ns     0.104 ns
+to output port           79      50         0.171 ns     0.087 ns
+across clocks            58      92         0.288 ns     0.379 ns
+from input port          56      169        0.273 ns     0.246 ns
+SRAM launch or capture   31      59         0.173 ns     0.167 ns
+free to free, one tap    4       7          0.044 ns     0.004 ns
+total                    1,753   1,365
+======================== ======= ========== ============ ============
+
+Across taps, 213 of the derivative's cells lie on paths from a free to a
+gated branch, 426 from a gated to a free branch and 62 between gated
+branches of different taps (472, 300 and 432 in release 1.2). Of the 1,365
+cells, 378 come from the repair after the tree and 987 from the repair
+after global routing. The arrival differences are the mean of capture late
+less launch early with the common-path credit, as in section 15.4.
+
+The target of at most 1,300 hold-repair cells is missed: 1,365 cells, 388
+fewer than release 1.2. Three layouts bore on it (run 019): layout R took
+1,263 with the exchange join and both margins, but failed the clock report
+and the drive rule; layout T, which moved the latest gate onto its tap and
+met both, took 121 more across taps and 62 more from the input ports; and
+the smaller margin of layout U took 1,505. The paths between gated branches
+of different taps fell from 432 cells to 62, which is what the exchange
+join was for; the paths from the register inputs grew, since the
+derivative's ``s_axil_*`` pins stand on the west edge beside the register
+block and its inputs reach their flops over short wires. Hold at the fast
+corner is met in both modes: +0.082 ns at sign-off and +0.096 ns
+with the aging derate.
+
+16.6 Readiness for a metal-only ECO
+-----------------------------------
+
+The derivative carries the rules of section 15.5.
+
+- Cell mix and placement. One cluster stands inside the register block,
+  at the logic cell nearest the centre of its read decode (the cells within
+  three gates of the read data flops' data pins), with three nand2, three
+  nor2, two inv, two mux2, a buf_4, a diode_2, the flop and its tie cell.
+  The floorplan check finds it 13.4 um from that centre, within 50 um. The
+  300 um grid and the reach rule of section 6.7 hold elsewhere: 51 clusters,
+  every logic cell within 218 um of one.
+- Drive. The register half's nets that an ECO is likely to tap (flop
+  outputs of ``u_regs.u_axil`` and the decode within three gates of their
+  data and enable pins) are sized to the drive rule by the derivative's own
+  repair settings (``flow/drive_rule.tcl``, ``scripts/drive_rule.py``):
+  after placement on the placement estimate, and again after the repairs
+  on the global routes, each driver over 0.85 ns takes the smallest drive
+  of its cell that meets the rule; a hold delay cell takes a stronger delay
+  cell or buffer with no less delay; and where no drive of a cell meets
+  it, the strongest drive feeds a buffer that takes the loads. A cluster
+  alone does not meet the rule: a write-decode o21ai_0 100 um from the
+  cluster, with 34 fF, rises in 1.86 ns at ss, and the hold repair's delay
+  cells on the register inputs reached 1.16 ns (run 019, layout H).
+
+``make eco-reach-placed`` and ``make eco-reach-routed`` judge the rule on the
+placed and on the routed database, and fail on any register-half net over
+1.0 ns. The results of run 020 are given in the following table, with the
+drivers that meeting the rule in the other groups would take.
+
+=========================================== ============= ============= ========= ===========
+Nets                                        Placed: count Routed: count Routed:   Routed:
+                                            over 1.0 ns   over 1.0 ns   sized     area, um2
+=========================================== ============= ============= ========= ===========
+register half, flop outputs                 0 of 108      0 of 108      -         -
+register half, decode                       0 of 330      0 of 370      -         -
+core half of the register block, outputs    9 of 60       1 of 60       1         1.3
+core half of the register block, decode     345 of 945    336 of 1,029  333       2,000.7
+units' control state                        424 of 3,746  391 of 3,746  391       489.2
+=========================================== ============= ============= ========= ===========
+
+On the release 1.2 base the register half's decode had 22 of 366 nets over
+(section 15.5). The register half's count grows from placement to routing
+(330 to 370 nets) with the hold repair's cells and the rule's buffers. In
+the core half, 333 of its 336 drivers over the rule would meet it at a
+larger drive of their own cell, for 2,000.7 um2 (0.33% of the cell area),
+and all 391 of the units' control state for 489.2 um2.
+
+The core half and the units' control state are counted and not sized: the
+drivers of their nets that a larger drive of their own cell brings within
+the rule, and the area that this would add, are in the table's last
+columns.
+
+16.7 Results
+------------
+
+The sign-off figures of the derivative beside those of the release 1.2 base
+at 75 MHz (run 020) are given in the following table.
+
+=================================== ============================= =============================
+Figure                              Derivative, 75 MHz            Release 1.2 base, 75 MHz
+=================================== ============================= =============================
+sign-off verdict                    SIGNOFF PASS, 29 checks       SIGNOFF PASS, 29 checks
+setup slack, ss, func / shift       +0.636 / +1.054 ns            +0.744 / +0.744 ns
+hold slack, ff, func / shift        +0.082 / +0.082 ns            +0.100 / +0.100 ns
+derated setup, ss / hold, ff        +0.636 / +0.096 ns            +0.752 / +0.128 ns
+power (logic, less 60.07 mW of      96.00 mW (35.93 mW)           95.21 mW (35.15 mW)
+SRAMs)
+clock power                         12.86 mW                      13.01 mW
+static IR drop                      0.108%                        0.127%
+placed cells                        50,324                        51,657
+cell area, spares included          610,063 um2                   619,291 um2
+wire length                         4,010,730 um                  3,888,556 um
+die area, utilization as routed     4,195,000 um2, 62.7%          5,728,594 um2, 46.3%
+clock insertion, skew (own report)  3.213 ns, 0.561 ns            3.443 ns, 0.634 ns
+=================================== ============================= =============================
+
+The logic power is 0.78 mW over release 1.2's, against the target of no
+more: the derivative carries 3% more wire in a smaller die, since its nets
+go round the SRAMs on the edges, and the switching power grew with it while
+the clock power fell. No layout was built to cut it, and it stays open.
+Setup is 0.108 ns below the base's at 75 MHz, which is built to 83 MHz.
+
+16.8 Layout
+-----------
+
+.. image:: images/compact.png
+   :width: 600
+
+The picture shows the routed derivative of run 020, written by ``make
+picture LAYOUT=compact``: macros in grey, cells colored by unit as in the
+README's picture of the block.
