@@ -138,9 +138,27 @@ Bits      Field                 Values
 53:48     SliceQPY              0 to 51 (above 51 taken as 51)
 47        MbaffFrameFlag        1 for an MBAFF frame
 46        field_pic_flag        1 for a field picture
-38:32     PicWidthInMbs - 1     0 to 119
-28:16     first_mb_in_slice     0 to 8159
+39:32     PicWidthInMbs - 1     0 to 239 for a frame picture (bits 47 and 46
+                                both 0), 0 to 119 for an MBAFF frame or a
+                                field picture
+30:16     first_mb_in_slice     0 to 32399
 ========= ===================== ================================================
+
+Releases 1.0 to 1.4 take PicWidthInMbs - 1 in bits 38:32 (0 to 119) and
+first_mb_in_slice in bits 28:16 (0 to 8159); bits 39 and 30:29 are reserved
+there. Release 1.5, the UHD ECO of the block (specification, section 17),
+widens both fields into those bits, so every stream that the earlier
+releases take codes the same. Pictures of 3840x2160 (240 x 135 macroblocks,
+H.264 Level 5.1) are frame pictures, since Level 5.1 requires
+frame_mbs_only_flag equal to 1 (H.264 Table A-4).
+
+A SLICE with bit 47 or bit 46 set and PicWidthInMbs above 120 lies outside
+the interface. Release 1.5 then keeps the top-line record of column c in the
+place of column c mod 128, so that in pictures over 128 macroblocks wide
+two columns share a record and the slice's bins need not be those of the
+standard. The slice still ends at its END token with its NAL unit, and the
+next SLICE starts from its own fields: the slices after it are coded as the
+standard says.
 
 The slice is coded from the table prepared for it when the last PREPARE before
 it carried the same slice type and SliceQPY. Otherwise the table is initialized

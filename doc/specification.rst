@@ -3341,3 +3341,79 @@ Setup is 0.108 ns below the base's at 75 MHz, which is built to 83 MHz.
 The picture shows the routed derivative of run 020, written by ``make
 picture LAYOUT=compact``: macros in grey, cells colored by unit as in the
 README's picture of the block.
+
+17 Release 1.5: 3840x2160 frame pictures by a functional ECO
+============================================================
+
+Release 1.5 lets the block code one 3840x2160 camera at 30 frames a second
+in place of four 1080p30 cameras. The macroblock rate stays about the same
+(240 x 135 x 30 = 972,000 a second against 979,200), so the clocks, the
+throughput target and the memories stay as they are. The change is a
+functional ECO on the routed layout of release 1.3, signed off as
+``lyssa_cabac-uhd`` at 75 MHz and ``lyssa_cabac_83mhz-uhd`` at 83 MHz. The
+released layouts (the base, its flag ECO and the compact derivative) are
+built and signed off beside it unchanged.
+
+17.1 Function
+-------------
+
+Pictures of 32,400 macroblocks lie above Level 5's 22,080 and are coded at
+Level 5.1, where H.264 Table A-4 requires frame_mbs_only_flag equal to 1.
+The SLICE token widens PicWidthInMbs - 1 from bits 38:32 to 39:32 (0 to
+239) and first_mb_in_slice from bits 28:16 to 30:16 (0 to 32,399), both into
+bits that the earlier interface reserves (interface, section 3.4). No
+register changes: ID, CONFIG with ERROR_SEEN, STATUS and the unmapped
+addresses read as in release 1.3.
+
+The top line holds 512 words of 64 bits in the two 32x512 macros. A frame
+picture (MbaffFrameFlag 0 and field_pic_flag 0) keeps one record a column
+and addresses it as in the first table below, so 240 columns take 480
+words. MBAFF frames and field pictures keep the address of section 2.5.3
+(second table), and stay at most 120 macroblocks wide.
+
+======== ======== ============================================================
+Field    Bits     Values, frame picture
+======== ======== ============================================================
+column   8:1      0 to 239
+half     0        0 for record bits 63:0, 1 for record bits 123:64
+======== ======== ============================================================
+
+======== ======== ============================================================
+Field    Bits     Values, MBAFF frame or field picture
+======== ======== ============================================================
+column   8:2      0 to 119
+member   1        1 for the bottom macroblock of an MBAFF pair, else 0
+half     0        0 for record bits 63:0, 1 for record bits 123:64
+======== ======== ============================================================
+
+The prefetch marks each read with the record half and pair member that it
+loads. Release 1.3 took that mark from address bits 1:0, which in the frame
+form hold the column's low bit: the read of column 1 would load the bottom
+member and never complete. The mark is now formed by the address form that
+the prefetch started with, which a flag beside the prefetch's column keeps,
+so a read under way when a slice of the other form starts still completes
+and loads the record that it was started for. Every count and comparison of
+columns widens from 7 to 8 bits: the slice's width, the current column and
+the next, the prefetch's column, and the count of units since the slice
+started, which now stops at 255 so that the unit above is found at every
+width up to 240. The division that finds the first column from
+first_mb_in_slice takes 15 quotient steps in place of 13, which delays a
+slice's first macroblock by two cycles.
+
+A SLICE with MbaffFrameFlag or field_pic_flag set and PicWidthInMbs above
+120 lies outside the interface. The record of column c then takes the place
+of column c mod 128, so that in pictures over 128 wide two columns share a
+record and the bins need not be the standard's; the slice still ends at its
+END token with its NAL unit, no state of it is used by the next slice, and
+the next slice is coded as the standard says.
+
+17.2 Patch
+----------
+
+``rtl/`` stays frozen. The change is the patch ``eco/uhd.patch`` to
+``lyssa_binarizer_front.sv``, which make applies to a copy of the RTL after
+the CONFIG flag patch of section 15 (``build/uhd/rtl``). The sign-off
+command elaborates the top at its defaults, so the change is in the RTL's
+text and not in a parameter. It adds 7 flip-flops: bit 7 of the slice width,
+of the column, of the unit count and of the prefetch column, bits 14:13 of
+the division's remainder, and the prefetch's address form.
