@@ -809,10 +809,11 @@ routed-bench: $(RTL_DONE)
 	  $(ROUTED_NETLIST) $(BUILD)/routed_bench
 
 # The ECO's steps in order on the base of this checkout; the first failure
-# stops them.
+# stops them. The layout step runs at the release's eight threads, as in
+# make signoff, since the router's result depends on the thread count.
 eco-steps:
 	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-layout THREADS=$(BASE_THREADS)
 	$(MAKE) --no-print-directory eco-equivalence
 	$(MAKE) --no-print-directory eco-equivalence-negative
 	$(MAKE) --no-print-directory eco-bench
