@@ -14,6 +14,9 @@ SIM_EXE   ?= poppy
 # $(call synthesize,OUT_DIR,VIEW_DIR,SDC,THREADS,TOP,FILES)
 synthesize = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(6)
 
+# $(call synthesize_logic,OUT_DIR,TOP,FILE): an ECO's added logic alone
+synthesize_logic = $(SYNTH_EXE) tools/synth_logic.tcl $(1) $(2) $(3)
+
 # ===========================================================================
 # Layout
 # ===========================================================================
@@ -46,6 +49,10 @@ layout_dump = LYSSA_ODB=$(1) LYSSA_DUMP=$(2) $(PNR_EXE) -exit -no_init -no_splas
 # $(call layout_eco): the metal-only ECO of flow/eco.tcl on a copy of a
 # routed database, which it reads and writes as the environment names them
 layout_eco = $(PNR_EXE) -exit -no_init -no_splash -threads $(THREADS) flow/eco.tcl
+
+# $(call layout_uhd,STAGE): a stage of the UHD layout ECO of flow/uhd_eco.tcl,
+# which reads its inputs and writes its outputs as the environment names them
+layout_uhd = LYSSA_UHD_STAGE=$(1) $(PNR_EXE) -exit -no_init -no_splash -threads $(THREADS) flow/uhd_eco.tcl
 
 # $(call layout_reach): base nets that an ECO may tap, with their load and
 # nearest spare cluster, as scripts/eco_reach.tcl reads the environment
