@@ -65,8 +65,8 @@ class SliceState:
         self.qp = tk.field(word, 53, 48)
         self.mbaff = bool(tk.field(word, 47, 47))
         self.field_pic = bool(tk.field(word, 46, 46))
-        self.width = tk.field(word, 38, 32) + 1
-        first = tk.field(word, 28, 16)
+        self.width = tk.field(word, 39, 32) + 1
+        first = tk.field(word, 30, 16)
         self.addr = first * (2 if self.mbaff else 1)
         self.writer = cabac.BitWriter()
         self.engine = cabac.Encoder(self.writer, result.trace, result.counts)

@@ -21,7 +21,8 @@ from streams import Picture, Sequence, SliceHeader
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, 'tests', 'cases')
-CASES = ('smoke', 'workload', 'field', 'slices', 'pcm')
+CASES = ('smoke', 'workload', 'field', 'slices', 'pcm', 'uhd_workload', 'uhd_positions',
+         'uhd_widths', 'uhd_mixed', 'uhd_outside')
 
 CHEAP = style(intra=0.0, luma=0.05, luma_intra=0.1, chroma=0.05, skip=0.6, i16=0.9, t8=0.0,
               qp_delta=0.0, noise=0.0, motion=0.2)
@@ -290,8 +291,146 @@ def case_pcm():
     return case
 
 
+# ---------------------------------------------------------------------------
+# UHD cases
+# ---------------------------------------------------------------------------
+
+LEVEL_UHD = 51
+
+SKIPPED = style(skip=1.0)
+
+EDGES = style(skip=0.3, intra=0.15, luma=0.35, luma_intra=0.35, block=0.4, coeffs=0.8,
+              chroma=0.3, chroma_ac=0.3, qp_delta=0.2, split=0.25, halves=0.3, t8=0.5,
+              big=0.01, mvd_wide=0.03)
+
+
+def add_picture(cam, header, units, parts, fill):
+    """Adds one picture's slices in address order; the gaps between parts become fill slices
+    that stay out of the case, so that every picture decodes whole."""
+    position = 0
+    for first, count, params in sorted(parts, key=lambda part: part[0]):
+        if first > position:
+            cam.add(header(position), first - position, fill, False)
+        cam.add(header(first), count, params)
+        position = first + count
+    if position < units:
+        cam.add(header(position), units - position, fill, False)
+    cam.frames += 1
+
+
+def intra_picture(cam, qp, parts, units):
+    add_picture(cam, lambda first: frame_header(cam.pps, SLICE_I, qp, 0, idr=True,
+                                                first_mb=first), units, parts, CHEAP)
+
+
+def inter_picture(cam, slice_type, qp, frame_num, parts, units, **extra):
+    add_picture(cam, lambda first: frame_header(cam.pps, slice_type, qp, frame_num,
+                                                first_mb=first, **extra), units, parts, SKIPPED)
+
+
+def case_uhd_workload():
+    case = Case('uhd_workload')
+    sps = Sequence(240, 2, max_refs=2, level=LEVEL_UHD)
+    cam = case.camera('cam0', sps, [Picture(sps, num_ref_l0=2, num_ref_l1=2)])
+    cam.add(frame_header(cam.pps, SLICE_I, 30, 0, idr=True), 240, WORKLOAD_I)
+    cam.add(frame_header(cam.pps, SLICE_I, 30, 0, idr=True, first_mb=240), 240, CHEAP, False)
+    cam.add(frame_header(cam.pps, SLICE_P, 31, 1, num_ref_l0=1), 480, WORKLOAD_P)
+    cam.add(frame_header(cam.pps, SLICE_B, 33, 2), 300, WORKLOAD_B)
+    cam.add(frame_header(cam.pps, SLICE_B, 33, 2, first_mb=300), 180, WORKLOAD_B)
+    cam.frames = 3
+    return case
+
+
+def case_uhd_positions():
+    case = Case('uhd_positions')
+    sps = Sequence(240, 135, max_refs=1, level=LEVEL_UHD)
+    cam = case.camera('cam0', sps, [Picture(sps)])
+    units = 240 * 135
+    # Every slice starts past 8159. All but the one at the last macroblock
+    # cross a row boundary, so that the units at columns 119 to 121, 127 to
+    # 129 and 238 to 239 have a unit above.
+    intra_picture(cam, 29, [(34 * 240 + 119, 243, EDGES), (70 * 240 + 127, 243, EDGES),
+                            (units - 1, 1, EDGES)], units)
+    inter_picture(cam, SLICE_P, 31, 1, [(34 * 240, 250, EDGES), (83 * 240 + 119, 243, EDGES),
+                                        (units - 242, 242, EDGES)], units)
+    return case
+
+
+def case_uhd_widths():
+    case = Case('uhd_widths')
+    # width, height, first unit and count of the I slice and of the P slice
+    plan = [(1, 16, 0, 8, 0, 16), (120, 2, 110, 130, 100, 140), (121, 2, 110, 132, 99, 143),
+            (128, 2, 118, 138, 120, 136)]
+    for index, (width, height, first_i, count_i, first_p, count_p) in enumerate(plan):
+        sps = Sequence(width, height, max_refs=1, sps_id=index)
+        cam = case.camera('width%d' % width, sps, [Picture(sps, pps_id=index)])
+        units = width * height
+        intra_picture(cam, 28 + index, [(first_i, count_i, EDGES)], units)
+        inter_picture(cam, SLICE_P, 30 + index, 1, [(first_p, count_p, EDGES)], units)
+    return case
+
+
+def case_uhd_mixed():
+    case = Case('uhd_mixed')
+    frame = Sequence(240, 2, max_refs=1, level=LEVEL_UHD)
+    mbaff = Sequence(120, 4, frame_mbs_only=False, mbaff=True, max_refs=1, sps_id=1)
+    fields = Sequence(120, 4, frame_mbs_only=False, max_refs=1, sps_id=2)
+
+    # frame to MBAFF and back
+    cam = case.camera('frame0', frame, [Picture(frame)])
+    intra_picture(cam, 30, [(120, 251, EDGES)], 480)
+    cam = case.camera('mbaff0', mbaff, [Picture(mbaff, pps_id=1)])
+    intra_picture(cam, 29, [(100, 130, EDGES)], 240)
+    inter_picture(cam, SLICE_P, 31, 1, [(0, 20, EDGES), (20, 121, EDGES)], 240)
+    cam = case.camera('frame1', frame, [Picture(frame)])
+    intra_picture(cam, 28, [(0, 6, EDGES), (6, 242, EDGES)], 480)
+    inter_picture(cam, SLICE_P, 32, 1, [(130, 250, EDGES)], 480)
+
+    # frame to field and back
+    cam = case.camera('field0', fields, [Picture(fields, pps_id=2)])
+    cam.add(field_header(cam.pps, SLICE_I, 30, 0, 0, idr=True), 99, CHEAP, False)
+    cam.add(field_header(cam.pps, SLICE_I, 30, 0, 0, idr=True, first_mb=99), 141, EDGES)
+    cam.add(field_header(cam.pps, SLICE_P, 30, 0, 1, num_ref_l0=1), 240, SKIPPED, False)
+    cam.frames = 1
+    cam = case.camera('frame2', frame, [Picture(frame)])
+    intra_picture(cam, 27, [(61, 243, EDGES)], 480)
+    return case
+
+
+def case_uhd_outside():
+    case = Case('uhd_outside')
+    frame = Sequence(240, 2, max_refs=1, level=LEVEL_UHD)
+    wide = Sequence(200, 4, frame_mbs_only=False, mbaff=True, max_refs=1, sps_id=1)
+    mbaff = Sequence(120, 4, frame_mbs_only=False, mbaff=True, max_refs=1, sps_id=2)
+    wide_fields = Sequence(200, 4, frame_mbs_only=False, max_refs=1, sps_id=3)
+
+    cam = case.camera('frame0', frame, [Picture(frame)])
+    intra_picture(cam, 30, [(100, 200, EDGES)], 480)
+
+    # Pictures 200 wide with MBAFF or fields lie outside the interface. Each
+    # slice covers more than one row of units, so that the second row reads
+    # the records that columns 128 and above overwrote.
+    cam = case.camera('wide0', wide, [Picture(wide, pps_id=1)])
+    intra_picture(cam, 29, [(0, 240, EDGES)], 400)
+    cam = case.camera('mbaff0', mbaff, [Picture(mbaff, pps_id=2)])
+    intra_picture(cam, 31, [(100, 130, EDGES)], 240)
+    cam = case.camera('frame1', frame, [Picture(frame)])
+    intra_picture(cam, 28, [(110, 250, EDGES)], 480)
+
+    cam = case.camera('wide1', wide_fields, [Picture(wide_fields, pps_id=3)])
+    cam.add(field_header(cam.pps, SLICE_I, 30, 0, 0, idr=True), 250, EDGES)
+    cam.add(field_header(cam.pps, SLICE_I, 30, 0, 0, idr=True, first_mb=250), 150, CHEAP, False)
+    cam.add(field_header(cam.pps, SLICE_P, 30, 0, 1, num_ref_l0=1), 400, SKIPPED, False)
+    cam.frames = 1
+    cam = case.camera('frame2', frame, [Picture(frame)])
+    intra_picture(cam, 27, [(0, 245, EDGES)], 480)
+    return case
+
+
 BUILDERS = {'smoke': case_smoke, 'workload': case_workload, 'field': case_field,
-            'slices': case_slices, 'pcm': case_pcm}
+            'slices': case_slices, 'pcm': case_pcm, 'uhd_workload': case_uhd_workload,
+            'uhd_positions': case_uhd_positions, 'uhd_widths': case_uhd_widths,
+            'uhd_mixed': case_uhd_mixed, 'uhd_outside': case_uhd_outside}
 
 
 def build_case(name):
@@ -402,7 +541,7 @@ def generate(folder, names, quiet=False):
         case = build_case(name)
         words, result = write_case(case, folder)
         if not quiet:
-            if name == 'workload':
+            if name in ('workload', 'uhd_workload'):
                 report(case, words, result)
             else:
                 print('%s: %d tokens, %d stream words, %d macroblocks'

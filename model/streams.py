@@ -12,19 +12,21 @@ LEVEL = 40
 
 
 class Sequence:
-    def __init__(self, width, height, frame_mbs_only=True, mbaff=False, max_refs=4, sps_id=0):
+    def __init__(self, width, height, frame_mbs_only=True, mbaff=False, max_refs=4, sps_id=0,
+                 level=LEVEL):
         self.width = width
         self.height = height
         self.frame_mbs_only = frame_mbs_only
         self.mbaff = mbaff
         self.max_refs = max_refs
         self.sps_id = sps_id
+        self.level = level
 
     def rbsp(self):
         w = BitWriter()
         w.put(PROFILE_HIGH, 8)
         w.put(0, 8)
-        w.put(LEVEL, 8)
+        w.put(self.level, 8)
         w.ue(self.sps_id)
         w.ue(1)
         w.ue(0)
