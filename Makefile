@@ -826,6 +826,216 @@ eco:
 	$(MAKE) --no-print-directory eco-steps
 
 # ===========================================================================
+# UHD frame ECO on the routed release 1.3 layout
+# ===========================================================================
+
+# The RTL is the frozen RTL with the CONFIG flag patch and then the UHD
+# patch applied to a copy in build/uhd. The twice-patched RTL is
+# synthesized whole, for sign-off's equivalence and as the source of the
+# logic that the layout ECO adds.
+UHD         := build/uhd
+UHD_PATCHES := eco/error_seen.patch eco/uhd.patch
+UHD_RTL     := $(UHD)/rtl
+UHD_FILES    = $(patsubst rtl/%,$(UHD_RTL)/%,$(BASE_RTL_FILES))
+UHD_DESIGN  := $(UHD)/design.json
+UHD_SYNTH   := $(UHD)/synth
+UHD_NETLIST := $(UHD_SYNTH)/$(TOP).v
+UHD_BENCH   := tests/uhd/lyssa_uhd_tb.sv
+UHD_TOMLS   := signoff/$(TOP)_uhd.toml signoff/$(TOP)_83mhz_uhd.toml
+
+.PHONY: uhd-rtl uhd-synth uhd-equivalence uhd-function uhd-early
+
+$(UHD)/rtl.done: $(UHD_PATCHES) $(BASE_RTL_FILES) design.json $(GRADE_DESIGN) scripts/eco_design.py
+	rm -rf $(UHD_RTL)
+	mkdir -p $(UHD)
+	cp -r rtl $(UHD_RTL)
+	for patch in $(UHD_PATCHES); do \
+	  patch -p1 -d $(UHD) --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py design.json $(UHD_RTL) > $(UHD_DESIGN)
+	python3 scripts/eco_design.py $(GRADE_DESIGN) $(UHD_RTL) > $(UHD)/design_83mhz.json
+	touch $@
+
+uhd-rtl: $(UHD)/rtl.done
+
+$(UHD_NETLIST): $(UHD)/rtl.done $(VIEWS)/views.done $(FUNC_SDC) $(SDC_COMMON) tools/synth.tcl tools/tools.mk
+	mkdir -p $(UHD_SYNTH)
+	env LYSSA_SCAN_FREE=1 $(call synthesize,$(UHD_SYNTH),$(VIEWS),$(FUNC_SDC),$(THREADS),$(TOP),$(UHD_FILES)) \
+	  2>&1 | tee $(UHD_SYNTH)/synth.log
+
+uhd-synth: $(UHD_NETLIST)
+
+uhd-equivalence: $(UHD_NETLIST)
+	$(call equivalence,$(UHD)/equivalence,$(UHD_NETLIST),$(UHD_SYNTH)/stages,$(TOP),$(UHD_FILES))
+
+# The locked benches, the flag bench and the UHD bench with coverage and
+# mutants on the twice-patched RTL, in a folder of their own
+uhd-function: $(UHD)/rtl.done
+	signoff run signoff/$(TOP)_uhd.toml --only lock,design,bench,coverage,mutants --out build/signoff/uhd_function
+
+# Both grades' constraints on the synthesized netlist
+uhd-early: $(UHD_NETLIST)
+	for toml in $(UHD_TOMLS); do \
+	  signoff run $$toml --early $(UHD_NETLIST) || exit 1; \
+	done
+
+# The layout ECO starts from the flag ECO's routed layout of this checkout,
+# which must come out with the sums of its release run. The logic that the
+# patch adds is synthesized alone, the points of release 1.3 that it
+# changes are found in the start's netlist by simulation, and the new cells
+# take decap sites near the cells that they join.
+UHD_START      := $(UHD)/start
+UHD_PATCH      := $(UHD)/patch
+UHD_LAYOUT     := $(UHD)/layout
+UHD_DEF        := $(UHD)/$(TOP)_uhd.def
+UHD_GDS        := $(UHD)/$(TOP).gds
+UHD_ROUTED     := $(UHD)/$(TOP)_uhd.v
+UHD_REPORTS    := $(UHD)/reports
+UHD_HANDOFF    := $(UHD)/handoff
+UHD_WORK       := $(abspath $(UHD)/orfs)
+UHD_RESULTS    := $(UHD_WORK)/results/sky130hd/$(TOP)/uhd
+START_DEF_MD5  := 13d7a3fdce6b67b52130ebc186a17702
+START_ODB_MD5  := 288b0756dd525279c218a6a6a581bb61
+LIBERTY_SLOW   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CELL_LEF       := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+UHD_FLOW = mkdir -p $(UHD_WORK) && env LYSSA_BUILD=$(abspath $(BUILD)) \
+  $(MAKE) --no-print-directory -j1 -C $(UHD_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(UHD_WORK) FLOW_VARIANT=uhd NUM_CORES=$(THREADS) $(FLOW_TOOLS)
+
+.PHONY: uhd-start uhd-patch uhd-layout uhd-equivalence-routed uhd-equivalence-negative uhd-bench
+.PHONY: uhd-signoff uhd-checks uhd-handoff uhd-steps
+
+uhd-start:
+	rm -rf $(UHD_START)
+	mkdir -p $(UHD_START)
+	cp $(ECO_LAYOUT)/$(TOP)_eco.odb $(ECO_DEF) $(ECO_ROUTED) $(ECO_LAYOUT)/spares_unused.txt $(UHD_START)/
+	cd $(UHD_START) && md5sum $(TOP)_eco.def $(TOP)_eco.odb | tee start.md5
+	scripts/base_digest.sh $(UHD_START)/$(TOP)_eco.def $(START_DEF_MD5) $(UHD_START)/$(TOP)_eco.odb $(START_ODB_MD5)
+
+$(UHD)/logic/uhd_logic.v: eco/uhd_logic.sv tools/synth_logic.tcl tools/tools.mk
+	mkdir -p $(UHD)/logic
+	$(call synthesize_logic,$(UHD)/logic,uhd_logic,eco/uhd_logic.sv) > $(UHD)/logic/synth.log 2>&1
+
+uhd-patch: $(UHD)/logic/uhd_logic.v
+	test -s $(UHD_START)/$(TOP)_eco.v
+	rm -rf $(UHD_PATCH)
+	python3 scripts/uhd_logic.py $(UHD_START)/$(TOP)_eco.v $(UHD)/logic/uhd_logic.v $(LIBERTY_SLOW) $(UHD_PATCH) \
+	  | tee $(UHD_PATCH).log
+	python3 scripts/uhd_place.py $(UHD_START)/$(TOP)_eco.def $(CELL_LEF) $(UHD_PATCH)/changes.txt \
+	  $(UHD_PATCH)/placement.txt | tee -a $(UHD_PATCH).log
+
+# The router's result depends on its thread count, so the layout step runs
+# at the release's eight threads. Its DEF goes through the flow's own GDS
+# merge and the port copy, as the flag ECO's does.
+uhd-layout: $(VIEWS)/views.done
+	rm -rf $(UHD_LAYOUT) $(UHD_WORK)
+	mkdir -p $(UHD_LAYOUT) $(UHD_RESULTS) $(UHD_WORK)/logs/sky130hd/$(TOP)/uhd
+	LYSSA_UHD_OUT=$(UHD_LAYOUT) LYSSA_UHD_IN=$(UHD_START)/$(TOP)_eco.odb LYSSA_UHD_CHANGES=$(UHD_PATCH)/changes.txt \
+	  LYSSA_UHD_PLACEMENT=$(UHD_PATCH)/placement.txt LYSSA_UHD_FLOPS=$(UHD_PATCH)/flops.txt \
+	  LYSSA_VIEWS=$(abspath $(VIEWS)) LYSSA_UHD_SDC=$(FUNC_SDC_83mhz) \
+	  $(call layout_uhd,layout) > $(UHD_LAYOUT)/layout.log 2>&1 \
+	  || { grep -E '^(Error|uhd_eco:)' $(UHD_LAYOUT)/layout.log | tail -n 5; exit 1; }
+	grep -E '^uhd_eco:' $(UHD_LAYOUT)/layout.log
+	$(call layout_to_def,$(UHD_LAYOUT)/uhd_layout.odb,$(UHD_DEF))
+	$(call layout_netlist,$(UHD_LAYOUT)/uhd_layout.odb,$(UHD_ROUTED))
+	cp $(UHD_DEF) $(UHD_RESULTS)/6_final.def
+	$(UHD_FLOW) do-gds
+	klayout -b -r scripts/gds_pins.py -rd in_gds=$(UHD_RESULTS)/6_final.gds -rd out_gds=$(UHD_GDS) -rd top=$(TOP)
+	cd $(UHD) && md5sum $(TOP)_uhd.def layout/uhd_layout.odb | tee uhd.md5
+
+# The routed netlist against the twice-patched RTL, scan held off and the
+# unused spares let off by name, and a copy with the data and scan inputs
+# of a new flop swapped, which must end in a difference
+uhd-equivalence-routed: $(UHD_NETLIST)
+	test -s $(UHD_ROUTED)
+	EQUIV_SCAN=1 EQUIV_LET_OFF=$(UHD_START)/spares_unused.txt \
+	  $(call equivalence,$(UHD)/equivalence_routed,$(UHD_ROUTED),$(UHD_SYNTH)/stages,$(TOP),$(UHD_FILES))
+
+uhd-equivalence-negative: $(UHD_NETLIST)
+	mkdir -p $(UHD)/negative
+	python3 scripts/swap_pins.py $(UHD_ROUTED) '\u_binarizer.u_front.pos_x[7]$$_DFFE_PP0P_' D SCD \
+	  > $(UHD)/negative/$(TOP)_swapped.v
+	status=0; \
+	EQUIV_SCAN=1 EQUIV_LET_OFF=$(UHD_START)/spares_unused.txt \
+	  $(call equivalence,$(UHD)/equivalence_negative,$(UHD)/negative/$(TOP)_swapped.v,$(UHD_SYNTH)/stages,$(TOP),$(UHD_FILES)) \
+	  > $(UHD)/negative/equivalence.log 2>&1 || status=$$?; \
+	grep -h 'Verdict' $(UHD)/negative/equivalence.log $(call equivalence_log,$(UHD)/equivalence_negative) | tail -n 1; \
+	test $$status -eq 1
+
+# The locked benches, the flag bench and the UHD bench on the routed
+# netlist; the UHD workload's bins a cycle on the twice-patched RTL and on
+# the routed netlist against the goal of 1.5; and the UHD workload on the
+# release 1.3 RTL, where it must fail.
+UHD_GOAL := 1.5
+
+uhd-bench: $(UHD)/rtl.done $(ECO)/rtl.done
+	test -s $(UHD_ROUTED)
+	status=0; \
+	mkdir -p $(UHD)/bench; \
+	GATE_SIM="$(GATE_SIM)" python3 scripts/routed_bench.py $(UHD_DESIGN) signoff/$(TOP)_uhd.toml \
+	  $(UHD_ROUTED) $(UHD)/routed_bench | tee $(UHD)/routed_bench.log || status=1; \
+	$(GATE_SIM) $(UHD)/bench/patched lyssa_uhd_tb $(UHD_FILES) $(ECO_SRAM_MODELS) $(UHD_BENCH) +test=uhd_workload \
+	  > $(UHD)/bench/patched.log 2>&1 || status=1; \
+	routed=$$(sed -n 's/^PASS lyssa_uhd_tb +test=uhd_workload (exit 0, \(.*\))$$/\1/p' $(UHD)/routed_bench.log); \
+	for log in $(UHD)/bench/patched.log $${routed:-$(UHD)/routed_bench/none.log}; do \
+	  grep -q '^BENCH PASS' $$log || status=1; \
+	  figure=$$(awk '$$1 == "FIGURE" && $$2 == "uhd_bins_per_cycle" { print $$3 }' $$log); \
+	  echo "uhd-bench: $$log uhd_bins_per_cycle $${figure:-missing}, goal $(UHD_GOAL)"; \
+	  awk -v figure="$$figure" 'BEGIN { exit !(figure != "" && figure + 0 >= $(UHD_GOAL)) }' || status=1; \
+	done; \
+	! $(GATE_SIM) $(UHD)/bench/release lyssa_uhd_tb $(ECO_FILES) $(ECO_SRAM_MODELS) $(UHD_BENCH) +test=uhd_workload \
+	  > $(UHD)/bench/release.log 2>&1 || status=1; \
+	grep -q '^BENCH FAIL' $(UHD)/bench/release.log || status=1; \
+	grep -h '^BENCH' $(UHD)/bench/patched.log $(UHD)/bench/release.log; \
+	exit $$status
+
+uhd-signoff:
+	status=0; \
+	for toml in $(UHD_TOMLS); do \
+	  signoff run $$toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	exit $$status
+
+# The base's own checks on the UHD layout: trunk, clock report, derated
+# timing of both grades and of shift, scan shift through the chains that
+# the layout step reports, and four-state runs of the twice-patched RTL
+uhd-checks:
+	status=0; \
+	for target in check-trunk clock-report derated-timing; do \
+	  $(MAKE) --no-print-directory $$target CHECK_DEF=$(UHD_DEF) CHECK_REPORTS=$(UHD_REPORTS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(UHD_DEF) SCAN_REPORT=$(UHD_LAYOUT)/scan_chains.rpt \
+	  SCAN_WORK=$(UHD)/scan_shift || status=1; \
+	LYSSA_DESIGN=$(UHD_DESIGN) $(call four_state,$(UHD)/fourstate) || status=1; \
+	exit $$status
+
+# Hand-off views of the UHD layout at both grades, read back by the
+# hand-off check
+uhd-handoff:
+	rm -rf $(UHD_HANDOFF)
+	$(MAKE) --no-print-directory handoff-layout HANDOFF=$(UHD_HANDOFF) HANDOFF_DEF=$(UHD_DEF) HANDOFF_GDS=$(UHD_GDS)
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory handoff-grade-$$grade HANDOFF=$(UHD_HANDOFF) HANDOFF_DEF=$(UHD_DEF) \
+	    HANDOFF_GDS=$(UHD_GDS) || exit 1; \
+	done
+	$(MAKE) --no-print-directory handoff-check HANDOFF_IN=$(UHD_HANDOFF)
+
+# The UHD ECO's steps in order on the flag ECO of this checkout; the first
+# failure stops them.
+uhd-steps:
+	$(MAKE) --no-print-directory uhd-synth
+	$(MAKE) --no-print-directory uhd-start
+	$(MAKE) --no-print-directory uhd-patch
+	$(MAKE) --no-print-directory uhd-layout THREADS=$(BASE_THREADS)
+	$(MAKE) --no-print-directory uhd-equivalence-routed
+	$(MAKE) --no-print-directory uhd-equivalence-negative
+	$(MAKE) --no-print-directory uhd-bench
+	$(MAKE) --no-print-directory uhd-signoff
+	$(MAKE) --no-print-directory uhd-checks
+	$(MAKE) --no-print-directory uhd-handoff
+
+# ===========================================================================
 # Function and CI
 # ===========================================================================
 
