@@ -5,6 +5,7 @@
 #
 # tools/reset_random.sh WORK_DIR [short|full]
 #
+# LYSSA_DESIGN names the design file whose RTL runs (design.json).
 # LYSSA_RTL names another RTL folder in place of rtl/, for mutant copies.
 
 set -u
@@ -35,7 +36,7 @@ mkdir -p "$work"
 rm -f "$work"/*.log "$work"/*.status "$work"/*.time "$work"/files.f "$work"/start_probe.sv
 
 # file list: RTL, SRAM models, bench
-python3 - design.json "$rtl" > "$work/files.f" <<'LIST' || exit 1
+python3 - "${LYSSA_DESIGN:-design.json}" "$rtl" > "$work/files.f" <<'LIST' || exit 1
 import json, sys
 design = json.load(open(sys.argv[1]))
 rtl = sys.argv[2].rstrip("/")
