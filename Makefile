@@ -54,6 +54,7 @@ RTL_FILES    := $(patsubst rtl/%,$(BUILD)/rtl/%,$(BASE_RTL_FILES))
 DESIGN_FILE  := $(BUILD)/design.json
 SCAN_WORK    := $(BUILD)/scan_shift
 FOUR_STATE   := $(BUILD)/fourstate
+RESET_RANDOM := $(BUILD)/reset_random
 else
 $(error LAYOUT is base or compact, not $(LAYOUT))
 endif
@@ -476,9 +477,10 @@ four-state: $(RTL_DONE)
 # Bench runs from a random start state, each reset alone and both together:
 # RESET_RUNS=short in CI, RESET_RUNS=full for every seed
 RESET_RUNS ?= short
+RESET_RANDOM ?= build/reset_random
 
-reset-random:
-	$(call reset_random,build/reset_random,$(RESET_RUNS))
+reset-random: $(RTL_DONE)
+	LYSSA_DESIGN=$(DESIGN_FILE) $(call reset_random,$(RESET_RANDOM),$(RESET_RUNS))
 
 # Every scan chain of a layout's netlist shifted through, against the
 # lengths that the stitching step reports: the placed layout in CI, the
