@@ -794,6 +794,29 @@ eco-reach-routed:
 hold-classes-compact:
 	$(MAKE) --no-print-directory hold-classes HOLD_LAYOUTS="$(BASE_BUILD) $(BUILD)"
 
+# Logic power of the base and the derivative by class and unit, from their
+# routed layouts and the parasitics, activity and port loads of their
+# sign-off runs' power checks; each table must add up to its sign-off
+# figure. Nothing is built.
+POWER_LAYOUTS := base:$(BASE_BUILD):$(TOP) compact:build/compact:$(TOP)_compact
+POWER_REPORTS := build/compact/reports/power_classes
+
+.PHONY: power-classes
+power-classes:
+	rm -rf $(POWER_REPORTS)
+	mkdir -p $(POWER_REPORTS)
+	for entry in $(POWER_LAYOUTS); do \
+	  IFS=: read -r name folder level <<< "$$entry"; \
+	  LYSSA_DEF=$$folder/$(TOP)_final.def LYSSA_VIEWS=$$(realpath -m $$folder/views) LYSSA_SIGNOFF=build/signoff/$$level \
+	  LYSSA_OUT=$(POWER_REPORTS)/$$name.tsv openroad -exit -no_init -no_splash -threads 1 scripts/power_nets.tcl \
+	    > $(POWER_REPORTS)/$$name.log 2>&1 \
+	    || { reason=$$(grep -m 1 -E '^power_nets:|^\[ERROR|^Error' $(POWER_REPORTS)/$$name.log); \
+	         echo "power-classes: $$name: $${reason:-the open tool failed} (log: $(POWER_REPORTS)/$$name.log)"; exit 1; }; \
+	done
+	python3 scripts/power_nets.py $(POWER_REPORTS)/base.tsv $(POWER_REPORTS)/compact.tsv \
+	  build/signoff/$(TOP)/power/instances.tsv build/signoff/$(TOP)_compact/power/instances.tsv \
+	  | tee $(POWER_REPORTS)/tables.txt
+
 # The derivative's floorplan check on spoilt copies of its placed layout,
 # each of which it must fail
 .PHONY: check-floorplan-negative
