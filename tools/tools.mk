@@ -92,3 +92,6 @@ reset_random = SIM_EXE=$(SIM_EXE) tools/reset_random.sh $(1) $(2)
 # gate-level runs with the kit's cell models, for scripts that take the
 # command in GATE_SIM
 GATE_SIM = env SIM_EXE=$(SIM_EXE) tools/gate_sim.sh
+
+# the same from a random two-state start of the design under test
+GATE_SIM_RANDOM = env SIM_EXE=$(SIM_EXE) GATE_START=random tools/gate_sim.sh
