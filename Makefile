@@ -506,13 +506,14 @@ scan-shift: $(SCAN_DEF) $(VIEWS)/views.done
 # figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS := 6
-.PHONY: signoff layout-base layout-compact base-digest
-.PHONY: so-base-75 so-base-83 so-compact so-eco-75 so-eco-83 checks-base checks-compact eco-prep eco-post
+.PHONY: signoff layout-base layout-compact base-digest compact-digest
+.PHONY: so-base-75 so-base-83 so-compact so-eco-75 so-eco-83 so-uhd-75 so-uhd-83
+.PHONY: checks-base checks-compact eco-prep eco-post uhd-prep uhd-post
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -j 2 layout-base layout-compact || status=1; \
-	$(MAKE) --no-print-directory -j 3 -k so-base-75 so-base-83 so-compact so-eco-75 so-eco-83 \
-	  checks-base checks-compact eco-prep eco-post || status=1; \
+	$(MAKE) --no-print-directory -j 3 -k so-base-75 so-base-83 so-compact so-eco-75 so-eco-83 so-uhd-75 so-uhd-83 \
+	  checks-base checks-compact eco-prep eco-post uhd-prep uhd-post || status=1; \
 	exit $$status
 
 layout-base:
@@ -531,12 +532,18 @@ so-base-83: | so-base-75
 so-eco-83: eco-prep | so-base-83
 	signoff run signoff/$(TOP)_83mhz_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
+so-uhd-83: uhd-prep | so-eco-83
+	signoff run signoff/$(TOP)_83mhz_uhd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
 # second lane: the derivative, then the ECO at 75 MHz
 so-compact:
 	signoff run signoff/$(TOP)_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 so-eco-75: eco-prep | so-compact
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+so-uhd-75: uhd-prep | so-eco-75
+	signoff run signoff/$(TOP)_uhd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # third lane: the base's digest and own checks, the ECO's layout steps, the
 # derivative's own checks and the ECO's own checks and views
@@ -554,12 +561,31 @@ eco-prep: | checks-base
 	$(MAKE) --no-print-directory -j1 eco-bench LAYOUT=base
 
 checks-compact: | eco-prep
-	$(MAKE) --no-print-directory -j1 layout-checks LAYOUT=compact THREADS=2
+	status=0; \
+	$(MAKE) --no-print-directory -j1 compact-digest || status=1; \
+	$(MAKE) --no-print-directory -j1 layout-checks LAYOUT=compact THREADS=2 || status=1; \
+	exit $$status
 
 eco-post: eco-prep | checks-compact
 	status=0; \
 	$(MAKE) --no-print-directory -j1 eco-checks LAYOUT=base || status=1; \
 	$(MAKE) --no-print-directory -j1 eco-handoff LAYOUT=base || status=1; \
+	exit $$status
+
+# The UHD ECO's layout and proofs follow the flag ECO's, whose layout is its
+# start, and its own checks follow the flag ECO's.
+uhd-prep: eco-prep | eco-post
+	$(MAKE) --no-print-directory -j1 uhd-synth LAYOUT=base THREADS=2
+	$(MAKE) --no-print-directory -j1 uhd-start LAYOUT=base
+	$(MAKE) --no-print-directory -j1 uhd-rounds LAYOUT=base
+	$(MAKE) --no-print-directory -j1 uhd-equivalence-routed LAYOUT=base THREADS=2
+	$(MAKE) --no-print-directory -j1 uhd-equivalence-negative LAYOUT=base THREADS=2
+	$(MAKE) --no-print-directory -j1 uhd-bench LAYOUT=base
+
+uhd-post: uhd-prep
+	status=0; \
+	$(MAKE) --no-print-directory -j1 uhd-checks LAYOUT=base || status=1; \
+	$(MAKE) --no-print-directory -j1 uhd-handoff LAYOUT=base || status=1; \
 	exit $$status
 
 # Sign-off and the own checks of the layout that LAYOUT names, one after
@@ -596,8 +622,17 @@ BASE_RESULTS := $(abspath $(BASE_BUILD))/orfs/results/sky130hd/$(TOP)/base
 BASE_DEF_MD5 := 55f1540bb408d7d795d6d80fb7deb05a
 BASE_ODB_MD5 := 025f1c8137fcb0e12e822e9b866ebb2b
 
+COMPACT_BUILD   := build/compact
+COMPACT_DEF_MD5 := fdd4f640aed95ee9144a14aab0fd0eaa
+COMPACT_ODB_MD5 := 76de009841ff53124fd5d9bd45dc421b
+
 base-digest:
 	scripts/base_digest.sh $(BASE_BUILD)/$(TOP)_final.def $(BASE_DEF_MD5) $(BASE_RESULTS)/6_final.odb $(BASE_ODB_MD5)
+
+# The derivative of release 1.4 must come out as in run 020 too.
+compact-digest:
+	scripts/base_digest.sh $(COMPACT_BUILD)/$(TOP)_final.def $(COMPACT_DEF_MD5) \
+	  $(abspath $(COMPACT_BUILD))/orfs/results/sky130hd/$(TOP)/base/6_final.odb $(COMPACT_ODB_MD5)
 
 # ===========================================================================
 # Metal-only ECO on the spare cells of release 1.2
@@ -867,6 +902,7 @@ UHD_SYNTH   := $(UHD)/synth
 UHD_NETLIST := $(UHD_SYNTH)/$(TOP).v
 UHD_BENCH   := tests/uhd/lyssa_uhd_tb.sv
 UHD_TOMLS   := signoff/$(TOP)_uhd.toml signoff/$(TOP)_83mhz_uhd.toml
+UHD_FROZEN  := signoff/$(TOP)_uhd_frozen.toml
 
 .PHONY: uhd-rtl uhd-synth uhd-equivalence uhd-function uhd-early
 
@@ -942,13 +978,18 @@ $(UHD)/logic/uhd_logic.v: eco/uhd_logic.sv tools/synth_logic.tcl tools/tools.mk
 	mkdir -p $(UHD)/logic
 	$(call synthesize_logic,$(UHD)/logic,uhd_logic,eco/uhd_logic.sv) > $(UHD)/logic/synth.log 2>&1
 
+UHD_SIZES := $(UHD)/sizes.txt
+
 uhd-patch: $(UHD)/logic/uhd_logic.v
 	test -s $(UHD_START)/$(TOP)_eco.v
 	rm -rf $(UHD_PATCH)
-	python3 scripts/uhd_logic.py $(UHD_START)/$(TOP)_eco.v $(UHD)/logic/uhd_logic.v $(LIBERTY_SLOW) $(UHD_PATCH) \
-	  | tee $(UHD_PATCH).log
+	touch $(UHD_SIZES)
+	python3 scripts/uhd_logic.py --sizes $(UHD_SIZES) $(UHD_START)/$(TOP)_eco.v $(UHD)/logic/uhd_logic.v \
+	  $(LIBERTY_SLOW) $(UHD_PATCH) | tee $(UHD_PATCH).log
 	python3 scripts/uhd_place.py $(UHD_START)/$(TOP)_eco.def $(CELL_LEF) $(UHD_PATCH)/changes.txt \
 	  $(UHD_PATCH)/placement.txt | tee -a $(UHD_PATCH).log
+	diff $(UHD_FROZEN) $(UHD_PATCH)/frozen.toml \
+	  || { echo "uhd-patch: $(UHD_FROZEN) differs from the patch's cells"; exit 1; }
 
 # The router's result depends on its thread count, so the layout step runs
 # at the release's eight threads. Its DEF goes through the flow's own GDS
@@ -968,6 +1009,33 @@ uhd-layout: $(VIEWS)/views.done
 	$(UHD_FLOW) do-gds
 	klayout -b -r scripts/gds_pins.py -rd in_gds=$(UHD_RESULTS)/6_final.gds -rd out_gds=$(UHD_GDS) -rd top=$(TOP)
 	cd $(UHD) && md5sum $(TOP)_uhd.def layout/uhd_layout.odb | tee uhd.md5
+
+# Sizing rounds: each reads the routed layout at the slow corner, gives a
+# stronger master to every added cell whose slew, load or setup slack is
+# out of bounds, and places and routes the patch again from the start with
+# those masters. The rounds end when one changes nothing, at most three.
+.PHONY: uhd-size uhd-rounds
+uhd-size:
+	LYSSA_UHD_OUT=$(UHD_LAYOUT) LYSSA_UHD_IN=$(UHD_LAYOUT)/uhd_layout.odb LYSSA_UHD_SIZES=$(UHD_SIZES) \
+	  LYSSA_UHD_FLOPS=$(UHD_PATCH)/flops.txt LYSSA_VIEWS=$(abspath $(VIEWS)) LYSSA_UHD_SDC=$(FUNC_SDC_83mhz) \
+	  $(call layout_uhd,size) > $(UHD_LAYOUT)/size.log 2>&1 \
+	  || { grep -E '^(Error|uhd_eco:)' $(UHD_LAYOUT)/size.log | tail -n 5; exit 1; }
+	grep -E '^uhd_eco:' $(UHD_LAYOUT)/size.log
+
+uhd-rounds:
+	rm -f $(UHD_SIZES)
+	touch $(UHD_SIZES)
+	for round in 1 2 3; do \
+	  echo "uhd-rounds: round $$round"; \
+	  $(MAKE) --no-print-directory uhd-patch || exit 1; \
+	  $(MAKE) --no-print-directory uhd-layout THREADS=$(BASE_THREADS) || exit 1; \
+	  $(MAKE) --no-print-directory uhd-size THREADS=$(BASE_THREADS) || exit 1; \
+	  if cmp -s $(UHD_LAYOUT)/sizes.txt $(UHD_SIZES); then \
+	    echo "uhd-rounds: round $$round changed no master"; cp $(UHD_LAYOUT)/sizing.rpt $(UHD)/sizing.rpt; exit 0; \
+	  fi; \
+	  cp $(UHD_LAYOUT)/sizes.txt $(UHD_SIZES); \
+	done; \
+	echo "uhd-rounds: masters still change after three rounds"; exit 1
 
 # The routed netlist against the twice-patched RTL, scan held off and the
 # unused spares let off by name, and a copy with the data and scan inputs
@@ -989,16 +1057,19 @@ uhd-equivalence-negative: $(UHD_NETLIST)
 	test $$status -eq 1
 
 # The locked benches, the flag bench and the UHD bench on the routed
-# netlist; the UHD workload's bins a cycle on the twice-patched RTL and on
-# the routed netlist against the goal of 1.5; and the UHD workload on the
-# release 1.3 RTL, where it must fail.
+# netlist from a random two-state start, as the sign-off command's gate runs
+# start; the UHD workload's bins a cycle on the twice-patched RTL and on the
+# routed netlist against the goal of 1.5; and the UHD workload on the
+# release 1.3 RTL, where it must fail. From unknown memories in four states
+# the locked workload fails on the routed netlist (specification 17.7), and
+# uhd-bench-four-state keeps that run.
 UHD_GOAL := 1.5
 
 uhd-bench: $(UHD)/rtl.done $(ECO)/rtl.done
 	test -s $(UHD_ROUTED)
 	status=0; \
 	mkdir -p $(UHD)/bench; \
-	GATE_SIM="$(GATE_SIM)" python3 scripts/routed_bench.py $(UHD_DESIGN) signoff/$(TOP)_uhd.toml \
+	GATE_SIM="$(GATE_SIM_RANDOM)" python3 scripts/routed_bench.py $(UHD_DESIGN) signoff/$(TOP)_uhd.toml \
 	  $(UHD_ROUTED) $(UHD)/routed_bench | tee $(UHD)/routed_bench.log || status=1; \
 	$(GATE_SIM) $(UHD)/bench/patched lyssa_uhd_tb $(UHD_FILES) $(ECO_SRAM_MODELS) $(UHD_BENCH) +test=uhd_workload \
 	  > $(UHD)/bench/patched.log 2>&1 || status=1; \
@@ -1015,6 +1086,14 @@ uhd-bench: $(UHD)/rtl.done $(ECO)/rtl.done
 	grep -h '^BENCH' $(UHD)/bench/patched.log $(UHD)/bench/release.log; \
 	exit $$status
 
+.PHONY: uhd-bench-four-state
+uhd-bench-four-state:
+	test -s $(UHD_ROUTED)
+	$(GATE_SIM) $(UHD)/bench/four_state lyssa_cabac_tb $(UHD_ROUTED) $(ECO_SRAM_MODELS) \
+	  tb/lyssa_stream_checks.sv tb/lyssa_axil_checks.sv tb/lyssa_cabac_tb.sv +test=workload \
+	  > $(UHD)/bench/four_state.log 2>&1; status=$$?; \
+	grep -h '^BENCH' $(UHD)/bench/four_state.log | tail -n 2; exit $$status
+
 uhd-signoff:
 	status=0; \
 	for toml in $(UHD_TOMLS); do \
@@ -1024,7 +1103,8 @@ uhd-signoff:
 
 # The base's own checks on the UHD layout: trunk, clock report, derated
 # timing of both grades and of shift, scan shift through the chains that
-# the layout step reports, and four-state runs of the twice-patched RTL
+# the layout step reports, and the four-state and random-start runs of the
+# twice-patched RTL
 uhd-checks:
 	status=0; \
 	for target in check-trunk clock-report derated-timing; do \
@@ -1033,6 +1113,7 @@ uhd-checks:
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(UHD_DEF) SCAN_REPORT=$(UHD_LAYOUT)/scan_chains.rpt \
 	  SCAN_WORK=$(UHD)/scan_shift || status=1; \
 	LYSSA_DESIGN=$(UHD_DESIGN) $(call four_state,$(UHD)/fourstate) || status=1; \
+	LYSSA_DESIGN=$(UHD_DESIGN) $(call reset_random,$(UHD)/reset_random,full) || status=1; \
 	exit $$status
 
 # Hand-off views of the UHD layout at both grades, read back by the
@@ -1051,8 +1132,7 @@ uhd-handoff:
 uhd-steps:
 	$(MAKE) --no-print-directory uhd-synth
 	$(MAKE) --no-print-directory uhd-start
-	$(MAKE) --no-print-directory uhd-patch
-	$(MAKE) --no-print-directory uhd-layout THREADS=$(BASE_THREADS)
+	$(MAKE) --no-print-directory uhd-rounds
 	$(MAKE) --no-print-directory uhd-equivalence-routed
 	$(MAKE) --no-print-directory uhd-equivalence-negative
 	$(MAKE) --no-print-directory uhd-bench

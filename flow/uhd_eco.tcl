@@ -16,6 +16,13 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1-met4 0.2
 set_global_routing_layer_adjustment met1-met3 0.05
 
+# The database keeps bus bits of names escaped, as the start's own nets and
+# cells are, so that the netlist writer keeps each name whole.
+proc odb_name {name} {
+  if {[string first "\\\[" $name] >= 0} { return $name }
+  return [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+}
+
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} { error "uhd_eco: no instance $name" }
@@ -58,7 +65,9 @@ proc rewire {iterm net} {
   $iterm connect $net
 }
 
-proc load_timing {} {
+# The clock leaves are chosen on the tree's own delays, as the clock report
+# reads them; sizing keeps the SDC's OCV and aging derates.
+proc load_timing {{derates 0}} {
   global kit rules
   read_liberty $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
   foreach lib [glob $::env(LYSSA_VIEWS)/*.lib] {
@@ -67,7 +76,7 @@ proc load_timing {} {
   set ::clock_tree_built 1
   read_sdc $::env(LYSSA_UHD_SDC)
   set_propagated_clock [all_clocks]
-  unset_timing_derate
+  if {!$derates} { unset_timing_derate }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules -for_timing
 }
@@ -78,6 +87,14 @@ proc rise_arrival {pin clock} {
     return $late
   }
   error "uhd_eco: no rising $clock edge at [get_full_name $pin]"
+}
+
+# the flops that the ECO adds, from the patch's list
+set new_flops {}
+if {[info exists ::env(LYSSA_UHD_FLOPS)]} {
+  foreach line [read_lines $::env(LYSSA_UHD_FLOPS)] {
+    if {[llength $line] == 2} { lappend new_flops [odb_name [lindex $line 0]] }
+  }
 }
 
 proc write_touched {path} {
@@ -102,13 +119,13 @@ if {$stage eq "layout"} {
     if {[llength $fields] == 0} continue
     switch [lindex $fields 0] {
       net {
-        odb::dbNet_create $block [lindex $fields 1]
+        odb::dbNet_create $block [odb_name [lindex $fields 1]]
       }
       cell {
         set master [$db findMaster sky130_fd_sc_hd__[lindex $fields 2]]
         if {$master eq "NULL"} { error "uhd_eco: no master [lindex $fields 2]" }
-        odb::dbInst_create $block $master [lindex $fields 1]
-        dict set added [lindex $fields 1] 1
+        odb::dbInst_create $block $master [odb_name [lindex $fields 1]]
+        dict set added [odb_name [lindex $fields 1]] 1
       }
       connect {
         lassign $fields - name pin net_name
@@ -427,4 +444,63 @@ if {$stage eq "layout"} {
   if {$violations != 0} {
     error "uhd_eco: $violations nets break antenna rules, see $out/antennas.rpt"
   }
+}
+
+if {$stage eq "size"} {
+
+  # =========================================================================
+  # Sizing round
+  # =========================================================================
+
+  # Each added cell is read at the slow corner with the routed wires. A cell
+  # whose output slew passes 0.75 ns (the limit is 1.0 ns), which also keeps
+  # its load within the master's table, or that sits on a path with less
+  # than 0.1 ns of setup slack at 12.0 ns, takes the next stronger master of its
+  # function, and the next round places and routes it again.
+  load_timing 1
+  set channel [open $::env(LYSSA_UHD_SIZES) r]
+  set sizes {}
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 2} { dict set sizes [lindex $line 0] [lindex $line 1] }
+  }
+  close $channel
+  set changed 0
+  set report [open $out/sizing.rpt w]
+  puts $report [format "%-28s %-12s %8s %8s %8s  %s" cell master "slew ns" "load fF" "slack ns" change]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match uhd_* $name] && [lsearch -exact $new_flops $name] < 0} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__(.+)_(\d+)$} $master -> function drive]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins $name/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      set load [expr {[get_property [get_nets -of_objects $pin] capacitance] * 1000.0}]
+      set slack [get_property $pin slack_max]
+      set change ""
+      if {$slew > 0.75 || $slack < 0.1} {
+        foreach stronger {1 2 4 8 12 16} {
+          if {$stronger <= $drive} continue
+          if {[$db findMaster sky130_fd_sc_hd__${function}_$stronger] ne "NULL"} {
+            set change ${function}_$stronger
+            break
+          }
+        }
+        if {$change ne ""} {
+          dict set sizes $name $change
+          incr changed
+        } else {
+          set change "none stronger"
+        }
+      }
+      puts $report [format "%-28s %-12s %8.3f %8.1f %8.3f  %s" $name [string map {sky130_fd_sc_hd__ ""} $master] \
+        $slew $load $slack $change]
+    }
+  }
+  close $report
+  set channel [open $out/sizes.txt w]
+  dict for {name master} $sizes { puts $channel "$name $master" }
+  close $channel
+  puts "uhd_eco: $changed cells take a stronger master"
 }

@@ -204,6 +204,7 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--vectors", type=int, default=16384)
     parser.add_argument("--rounds", type=int, default=12)
+    parser.add_argument("--sizes", help="masters that a sizing round gave added cells, a cell a line")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -326,6 +327,7 @@ def main():
 
     changes, added, removed = plan(args, instances, inputs, found, flop)
     write_changes(args.out, changes, added, removed)
+    write_frozen(os.path.join(args.out, "frozen.toml"), added, removed)
     write_netlist(args.start, os.path.join(args.out, "patched.v"), instances, changes)
 
 
@@ -335,6 +337,12 @@ def plan(args, instances, inputs, found, flop):
     logic, logic_ports = netlist_sim.read_netlist(args.logic)
     changes = []
     added = []
+    sizes = {}
+    if args.sizes:
+        for line in open(args.sizes):
+            fields = line.split()
+            if len(fields) == 2:
+                sizes[fields[0].replace("\\", "")] = fields[1]
 
     def port_net(port):
         return PREFIX + re.sub(r"\W+", "_", port).strip("_")
@@ -359,6 +367,7 @@ def plan(args, instances, inputs, found, flop):
         changes.append(("net", net))
     for cell, name, pins in logic:
         instance = PREFIX + re.sub(r"\W+", "", name)
+        cell = sizes.pop(instance, cell)
         changes.append(("cell", instance, cell))
         added.append((instance, cell, "logic"))
         for pin, net in pins.items():
@@ -368,6 +377,7 @@ def plan(args, instances, inputs, found, flop):
     for flop_name, cell, sibling, data, load in NEW_FLOPS:
         _, sibling_cell, sibling_pins = flop(sibling)
         instance = flop(sibling)[0].replace(flop_net(sibling), flop_net(flop_name))
+        cell = sizes.pop(instance, cell)
         changes.append(("cell", instance, cell))
         added.append((instance, cell, "flop"))
         changes.append(("connect", instance, "D", port_net(data)))
@@ -385,9 +395,10 @@ def plan(args, instances, inputs, found, flop):
         net = port_net(point)
         if inverted:
             inverter = PREFIX + point + "_inv"
+            master = sizes.pop(inverter, "inv_1")
             changes.append(("net", net + "_n"))
-            changes.append(("cell", inverter, "inv_1"))
-            added.append((inverter, "inv_1", "logic"))
+            changes.append(("cell", inverter, master))
+            added.append((inverter, master, "logic"))
             changes.append(("connect", inverter, "A", net))
             changes.append(("connect", inverter, "Y", net + "_n"))
             net += "_n"
@@ -408,6 +419,9 @@ def plan(args, instances, inputs, found, flop):
     with open(os.path.join(args.out, "flops.txt"), "w") as handle:
         for flop_name, cell, sibling, data, load in NEW_FLOPS:
             handle.write(f"{flop(sibling)[0].replace(flop_net(sibling), flop_net(flop_name))} {flop(sibling)[0]}\n")
+
+    if sizes:
+        raise SystemExit(f"uhd_logic: sizes for cells that the patch does not add: {sorted(sizes)[:5]}")
 
     removed = dead_cells(instances, changes)
     for instance, cell in removed:
@@ -472,6 +486,28 @@ def dead_cells(instances, changes):
     earlier = unloaded(before, keep)
     later = unloaded(after, keep)
     return sorted((name, after[name][0]) for name in later - earlier)
+
+
+def write_frozen(path, added, removed):
+    """The UHD configurations' frozen table, with every start cell that the
+    ECO removes and every flop that it adds let off by name."""
+    names = [instance for instance, cell in removed]
+    names += [instance for instance, cell, role in added if role == "flop"]
+    with open(path, "w") as handle:
+        handle.write("# " + "-" * 75 + "\n")
+        handle.write("# lyssa_cabac_uhd_frozen.toml: frozen start of the UHD layout ECO\n")
+        handle.write("# " + "-" * 75 + "\n\n")
+        handle.write("# Written by scripts/uhd_logic.py; make uhd-patch fails when it differs.\n\n")
+        handle.write("[frozen]\n")
+        handle.write('start  = "build/uhd/start/lyssa_cabac_eco.def"\n')
+        handle.write('keep   = ["placement", "clock_tree", "pins", "outline"]\n')
+        handle.write('reason = "the UHD logic joins the routed release 1.3 layout; the start cells keep their places '
+                     f'and the tree its buffers, less the {len(removed)} cells whose logic the patch replaces '
+                     f'and with the {len(names) - len(removed)} new flops on leaves of their siblings\' branches"\n')
+        handle.write("except = [\n")
+        for name in names:
+            handle.write(f'  "{name}",\n')
+        handle.write("]\n")
 
 
 def write_changes(out, changes, added, removed):

@@ -2,7 +2,7 @@
 # lyssa_cabac_83mhz_uhd.toml: sign-off of the UHD frame ECO, 83 MHz
 # ---------------------------------------------------------------------------
 
-include = "signoff/lyssa_cabac_83mhz.limits.toml"
+include = ["signoff/lyssa_cabac_83mhz.limits.toml", "signoff/lyssa_cabac_uhd_frozen.toml"]
 name    = "lyssa_cabac_83mhz-uhd"
 design  = "build/uhd/design_83mhz.json"
 
@@ -15,10 +15,8 @@ def   = "build/uhd/lyssa_cabac_uhd.def"
 gds   = "build/uhd/lyssa_cabac.gds"
 
 # ---------------------------------------------------------------- ECO
-[frozen]
-start  = "build/uhd/start/lyssa_cabac_eco.def"
-keep   = ["placement", "clock_tree", "pins", "outline"]
-reason = "the UHD logic is added to the routed release 1.3 layout; its cells keep their places and the tree its buffers and sinks"
+# The frozen table, with the cells that the ECO removes and the flops that
+# it adds, stands in the included file that scripts/uhd_logic.py writes.
 
 [[extra_bench]]
 top      = "lyssa_eco_tb"
