@@ -26,7 +26,10 @@ plan before its layout was built, and from its layouts, and F1 to F8 from the
 plan of release 1.3, the metal-only ECO, whose cases F1 to F6 were worked
 through the plan before the ECO was built, and G1 to G10 from the plan of
 release 1.4, the compact derivative: G1 to G4 are the findings of its
-review and G5 to G10 the cases that its plan had to answer.
+review and G5 to G10 the cases that its plan had to answer, and N1 to N19
+from the plan of release 1.5, the UHD ECO: N1 to N7 are the findings of its
+review (there is no N4), N8 to N12 its minor findings, N13 to N18 the cases that its plan
+had to answer, and N19 a weakness found while the ECO was built.
 
 .. list-table::
    :header-rows: 1
@@ -632,3 +635,138 @@ review and G5 to G10 the cases that its plan had to answer.
        hooks only through branches that the base's configuration never
        sets; the base's sums are compared in every ``make signoff``.
      - ``make base-digest``, run 020
+   * - N1
+     - Four top-line macros would serve only MBAFF or field pictures 240
+       wide, which the product never codes.
+     - moderate
+     - Frame pictures keep one record a column, 480 words in the two
+       32x512 macros, so the change is an ECO and not a derivative
+       (specification 17.1).
+     - UHD bench, ``uhd_workload`` and ``uhd_positions``, run 021
+   * - N2
+     - A parameter of the RTL cannot be signed off: the sign-off command
+       elaborates the top at its defaults.
+     - serious
+     - The change is a second patch in eco/ on a copy of the RTL.
+     - ``make uhd-function``, run 021
+   * - N3
+     - No locked bench can run a 240-wide workload.
+     - serious
+     - An own UHD bench runs as an extra bench of both UHD configurations.
+       The sign-off command counts it for coverage and mutants only, so
+       its bins a cycle are held to the goal by ``make uhd-bench``.
+     - ``make uhd-function`` and ``uhd-bench``, run 021
+   * - N5
+     - With {column, half}, the read of column 1 goes to words 2 and 3; a
+       prefetch tag taken from address bits 1:0 loads the bottom record and
+       never completes, and a unit count that saturates at 127 loses the
+       unit above at widths of 128 or more.
+     - critical
+     - The tag's member bit is formed by the address form that the fetch
+       started with, kept beside the prefetch column; the unit count stops
+       at 255.
+     - UHD bench ``uhd_widths`` (width 128 fails on release 1.3) and
+       ``uhd_mixed``, run 021
+   * - N6
+     - The top neighbour's availability feeds the front stage's stall and
+       every register behind it; copying those cones would put unsized
+       gates on the element-to-operation path.
+     - serious
+     - The patch keeps release 1.3's 7-bit compare on that path and decides
+       bit 7 ahead of it; the routed ECO's worst setup path stays release
+       1.3's. A trial with a whole new 8-bit compare missed 12.0 ns by
+       1.05 ns on 180 endpoints.
+     - derated timing of the UHD layout, run 021
+   * - N7
+     - Decap blocks only li1, so untouched nets' met1 runs over decap sites;
+       the flow's filler removal would take every decap cell.
+     - serious
+     - New cells take spans with no met1 or li1 wire of an untouched net,
+       or the nets over them are routed again and listed; only the cells
+       under a new cell are removed and the rest refilled.
+     - ``make uhd-rounds`` placement report, sign-off routing and DRC,
+       run 021
+   * - N8
+     - The flag ECO routed at ``THREADS`` in ``make eco`` but at eight in
+       ``make signoff``.
+     - moderate
+     - Both run its layout step at eight threads, and the UHD ECO's start
+       sums are checked before it runs.
+     - ``make uhd-start``, run 021
+   * - N9
+     - The flag's flop cannot take its scan twin in place.
+     - minor
+     - It stays off scan, as the integration notes say.
+     - scan shift of the UHD layout, run 021
+   * - N10
+     - first_mb_in_slice ends at 32,399.
+     - minor
+     - The interface gives 0 to 32,399 in bits 30:16.
+     - UHD bench ``uhd_positions``, run 021
+   * - N11
+     - CI needs the patched synthesis for the UHD levels' early sign-off.
+     - minor
+     - CI synthesizes the twice-patched RTL, runs ``signoff --early`` of
+       both UHD levels on it and proves it.
+     - CI steps ``uhd-early`` and ``uhd-equivalence``
+   * - N12
+     - The derivative's database sum was never recorded.
+     - minor
+     - ``make signoff`` compares the derivative's DEF and database with the
+       sums of run 020.
+     - ``make compact-digest``
+   * - N13
+     - A 120-wide MBAFF slice after a 240-wide frame slice, and the reverse,
+       with the prefetch state carried across.
+     - serious
+     - A fetch keeps its own address form, and the first row of every
+       slice writes each column before a unit reads it.
+     - UHD bench ``uhd_mixed`` on RTL and routed netlist, run 021
+   * - N14
+     - PicWidthInMbs 1 on a frame picture: the next unit reads the column
+       that the current unit writes.
+     - serious
+     - The write marks the prefetch stale and the read is repeated, as in
+       release 1.3, with 8-bit column compares.
+     - UHD bench ``uhd_widths``, run 021
+   * - N15
+     - A new flop on a leaf of another gate's branch clocks when its enable
+       is low, or arrives 0.3 ns from its launch.
+     - serious
+     - Each new flop takes a leaf of its sibling's branch chosen by the
+       sibling's arrival; all took the sibling's own leaf, within 8 ps of
+       it.
+     - clock leaf report, routed proof and own clock report, run 021
+   * - N16
+     - Hold on a new scan link 400 um from its chain neighbour, left to
+       sign-off.
+     - serious
+     - Links are kept within 150 um by the chain limit (116 um longest).
+     - sign-off hold in shift mode, scan shift, run 021
+   * - N17
+     - The frozen check passing because the start is the ECO's own rebuild
+       of a drifted release 1.3 layout.
+     - serious
+     - The start's DEF and database must have the sums of the release run
+       before the ECO runs.
+     - ``make uhd-start``, run 021
+   * - N18
+     - A routed netlist proved against the once-patched RTL.
+     - serious
+     - The proofs take the twice-patched RTL, and a copy with a new flop's
+       data and scan inputs swapped must fail.
+     - ``make uhd-equivalence-routed`` and ``-negative``, run 021
+   * - N19
+     - In four states from unknown memories, the locked workload on the
+       routed UHD netlist ends in unknowns at 740 us: top-line words that
+       no slice has written since power-up reach the neighbour views,
+       since frame and MBAFF slices now use different words, and the
+       gates let the unknowns through where the RTL does not.
+     - moderate
+     - Not a functional fault: the routed netlist is proved equal to the
+       RTL for every memory content, the twice-patched RTL passes the run
+       in four states, and the routed netlist passes it with the top-line
+       memories cleared and in two states from a random start, as the
+       sign-off command's gate runs do. The four-state run stays in as a
+       listed miss.
+     - ``make uhd-bench-four-state`` (fails), sign-off gatesim, run 021

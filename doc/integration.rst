@@ -515,3 +515,43 @@ one on ``axil_clk``; the ERROR_SEEN flop is a scan flop on the
 ``axil_clk`` chain, so the caution of section 11.3 does not apply to the
 derivative. Patterns come from the derivative's netlist; the block's do not
 fit it.
+
+13 Release 1.5: 3840x2160 frame pictures
+========================================
+
+Release 1.5 is the block's layout of release 1.3 with a functional ECO that
+lets one 3840x2160 camera at 30 frames a second replace the four 1080p30
+cameras (specification, section 17). Outline, pins, supplies, clocks,
+grades and register map stay those of release 1.3, and the layout's cells
+keep their places. What changes for the chip is listed in the following
+table.
+
+=========================== ================================================================
+Item                        Release 1.5
+=========================== ================================================================
+SLICE token                 PicWidthInMbs - 1 in bits 39:32 (0 to 239 for frame pictures,
+                            0 to 119 for MBAFF and field pictures), first_mb_in_slice in
+                            bits 30:16 (0 to 32,399); both were reserved bits, so the
+                            pipeline's streams for release 1.3 code the same
+level of the streams        Level 5.1 for 3840x2160, which requires frame_mbs_only_flag
+                            equal to 1; the pipeline must send no MBAFF or field picture
+                            wider than 120 macroblocks
+RTL reference               ``rtl/`` with ``eco/error_seen.patch`` and then
+                            ``eco/uhd.patch`` applied (``make uhd-rtl`` writes
+                            ``build/uhd/rtl``)
+views                       ``make uhd-handoff`` writes ``build/uhd/handoff/75mhz`` and
+                            ``83mhz``, with the files of section 9, read back by the
+                            hand-off check
+scan chains                 seven new scan flops on ``clk``; chains 0 to 6 hold 1,505
+                            to 1,511 flops (release 1.3: 1,505 to 1,508), chain 7 on
+                            ``axil_clk`` is unchanged at 183
+=========================== ================================================================
+
+13.1 Manufacturing test
+-----------------------
+
+Patterns come from the routed netlist of release 1.5
+(``build/uhd/lyssa_cabac_uhd.v``) with the chain lengths of its layout
+report (``build/uhd/layout/scan_chains.rpt``); those of release 1.3 no
+longer fit, since three chains are longer. The ERROR_SEEN flop stays off
+scan as in release 1.3 (section 11.3).

@@ -3417,3 +3417,98 @@ command elaborates the top at its defaults, so the change is in the RTL's
 text and not in a parameter. It adds 7 flip-flops: bit 7 of the slice width,
 of the column, of the unit count and of the prefetch column, bits 14:13 of
 the division's remainder, and the prefetch's address form.
+
+17.3 Logic patch
+----------------
+
+No tool computes the patch. The logic that differs from release 1.3 is
+written as one module, ``eco/uhd_logic.sv``, whose inputs are nets of the
+release 1.3 layout (flop outputs for the most part) and whose outputs take
+over the points that the patch changes. It is synthesized alone with the
+block's library and bars against a virtual clock of 7.0 ns, with the
+division's enable load and the late prefetch start at its ports, and the
+twice-patched RTL is synthesized whole for sign-off's proof. The points,
+given in the following table, are the widened counters and comparisons,
+the address multiplexers, the read tag and the division.
+
+=========================== ============================================================
+Point                       Change in the layout
+=========================== ============================================================
+unit above available        the loads of release 1.3's 7-bit compare move to a gate
+                            that decides on bit 7 ahead of it, so the stall path keeps
+                            release 1.3's compare (finding N6)
+unit to the left available  loads move to an 8-bit test of the column and unit count
+column against width        loads move to an 8-bit compare, which also makes the next
+                            column's bits 6:0 wrap at the 8-bit width
+prefetch column against the loads move to 8-bit compares, which feed the stall, the
+current and next column     stale mark and the prefetch start
+unit count                  the D pins of bits 6:0 take an 8-bit count that stops at 255
+read and write addresses    the D pins of address bits 8:1 take the frame or MBAFF form
+read tag                    the D pin of the tag's member bit takes the address form
+division                    the D and enable pins of the remainder take a 15-bit
+                            subtract of the 9-bit width shifted by up to 14; the step
+                            counter starts at 14
+new flops                   bit 7 of the width, column, unit count and prefetch column,
+                            the prefetch's address form and remainder bits 14:13
+=========================== ============================================================
+
+``scripts/uhd_logic.py`` finds each point in the netlist of the start by
+simulation: every net's value over 16,384 random states of the flops is
+compared with release 1.3's function of the point, and a match must rest
+on the point's own registers alone, so that a rare control term cannot
+hide behind random states. Each point must match one net that no buffer or
+inverter of another match drives, and the script stops otherwise. The two
+load enables that the new flops share with their siblings (the slice load
+and the column load) are found as the nets that make each sibling's next
+state equal to its RTL function over twelve further rounds of random
+states. The script then lists the changes (nets, added cells and their
+pins, moved loads, reconnected flop pins) and removes every start cell
+whose outputs reach no load once the changes are made, among them the old
+division, unless it reached none before (the spare cells). It writes the
+frozen table of both UHD sign-off configurations, and make fails when the
+committed copy differs. A first trial matched the unit count's saturation
+to a net that also held a rare term of the column load, and the routed
+proof failed at the unit count's bit 6; the support rule came from that
+(run 021).
+
+17.4 Placement
+--------------
+
+Every start cell keeps its place. ``scripts/uhd_place.py`` places each
+added cell near the centre of the start cells that it joins, leaving out
+nets of more than 24 pins (clock, reset and scan enable), on a span of
+abutting decap and fill cells whose sites no met1 or li1 wire of an
+untouched net crosses; a span under such a wire costs 25 um of distance,
+and its nets are routed again and listed. Only the decap and fill cells
+under each new cell are removed, and the rest of each removed cell's span
+is filled again with decap, and with fill where less than three sites are
+left. The flow's filler removal is never used, since decap and fill share
+one LEF class (finding N7).
+
+17.5 Clock and scan
+-------------------
+
+A new flop takes a leaf of its sibling's branch, the leaf whose sinks
+arrive nearest the sibling's own arrival, with the nearer leaf driver
+breaking ties; every new flop took its sibling's own leaf. New flops are
+scan flops stitched into chains of their own clock. Every chain of a clock
+may grow to a common limit, the least that lets each new flop join after a
+chain flop within 150 um whose link to its successor has no buffer, and
+pairs are taken shortest link first. The ``clk`` chains grow to at most
+1,511 flops (release 1.3: 1,508), and the longest new link is 116 um. The
+flag's flop of release 1.3 stays off scan. The layout step writes the chain
+report that the scan shift reads.
+
+17.6 Routing and sizing
+-----------------------
+
+The layout step runs in one session on the start database: incremental
+global routing is opened, the changes and placements are made, the wires
+of every net that gained or lost a pin are removed, and global and
+detailed routing finish those nets. It fails on a router violation or an
+antenna fault. Sizing rounds follow: each reads the routed layout at the
+slow corner with the kit's max rules and the SDC's derates at 12.0 ns,
+gives the next stronger master of its function to every added cell whose
+output slew passes 0.75 ns or whose setup slack is under 0.1 ns, and
+places and routes the patch again from the start with those masters. The
+rounds end when one changes nothing.
