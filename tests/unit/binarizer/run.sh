@@ -20,7 +20,8 @@ cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 if [ $# -gt 0 ]; then
   names="$*"
 else
-  names=$(ls "$case_dir"/*.bins 2>/dev/null | sed 's|.*/||; s|\.bins$||')
+  # The uhd_* cases need the UHD patch, and its own bench runs them.
+  names=$(ls "$case_dir"/*.bins 2>/dev/null | sed 's|.*/||; s|\.bins$||' | grep -v '^uhd_')
 fi
 if [ -z "$names" ]; then
   echo "FAIL: no cases in $case_dir"

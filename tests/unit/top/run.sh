@@ -34,8 +34,10 @@ run() {
 }
 
 found=0
+# The uhd_* cases need the UHD patch, and its own bench runs them.
 for tok in tests/cases/*.tok; do
   [ -e "$tok" ] || continue
+  case $tok in tests/cases/uhd_*) continue ;; esac
   found=1
   run +case="${tok%.tok}"
   run +case="${tok%.tok}" +seed=2 +gaps=30 +stalls=40
