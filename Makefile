@@ -1013,7 +1013,7 @@ uhd-layout: $(VIEWS)/views.done
 # Sizing rounds: each reads the routed layout at the slow corner, gives a
 # stronger master to every added cell whose slew, load or setup slack is
 # out of bounds, and places and routes the patch again from the start with
-# those masters. The rounds end when one changes nothing, at most three.
+# those masters. The rounds end when one changes nothing, at most six.
 .PHONY: uhd-size uhd-rounds
 uhd-size:
 	LYSSA_UHD_OUT=$(UHD_LAYOUT) LYSSA_UHD_IN=$(UHD_LAYOUT)/uhd_layout.odb LYSSA_UHD_SIZES=$(UHD_SIZES) \
@@ -1025,7 +1025,7 @@ uhd-size:
 uhd-rounds:
 	rm -f $(UHD_SIZES)
 	touch $(UHD_SIZES)
-	for round in 1 2 3; do \
+	for round in 1 2 3 4 5 6; do \
 	  echo "uhd-rounds: round $$round"; \
 	  $(MAKE) --no-print-directory uhd-patch || exit 1; \
 	  $(MAKE) --no-print-directory uhd-layout THREADS=$(BASE_THREADS) || exit 1; \
@@ -1035,7 +1035,7 @@ uhd-rounds:
 	  fi; \
 	  cp $(UHD_LAYOUT)/sizes.txt $(UHD_SIZES); \
 	done; \
-	echo "uhd-rounds: masters still change after three rounds"; exit 1
+	echo "uhd-rounds: masters still change after six rounds"; exit 1
 
 # The routed netlist against the twice-patched RTL, scan held off and the
 # unused spares let off by name, and a copy with the data and scan inputs

@@ -52,7 +52,8 @@ def read_def(path, skip_nets):
     for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(\d+)\s+(\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M):
         rows.append(tuple(int(item) if item.isdigit() else item for item in match.groups()))
     body = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
-    for match in re.finditer(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", body):
+    for match in re.finditer(r"-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+(?:PLACED|FIXED)\s+"
+                             r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", body):
         name, master, x, y, orient = match.groups()
         components[name.replace("\\", "")] = (master, int(x), int(y), orient)
     nets_text = text[text.index("\nNETS"):text.index("\nEND NETS")]
@@ -136,6 +137,15 @@ def main():
         match = DECAP.match(master)
         if match and y in row_by_y:
             fillers[row_by_y[y]].append((x, x + int(match.group(2)) * site, name, match.group(1), int(match.group(2))))
+    # The sites of the start cells that the patch removes are free: new
+    # cells may take them, and what is left of them is filled again.
+    for name in removed_cells:
+        if name not in components:
+            continue
+        master, x, y, orient = components[name]
+        if y in row_by_y:
+            count = round(sizes[master][0] * 1000) // site
+            fillers[row_by_y[y]].append((x, x + count * site, name, "free", count))
     for row in fillers.values():
         row.sort()
     blocked = defaultdict(list)
@@ -264,8 +274,10 @@ def main():
         low = min(item[0] for item in under)
         high = max(item[1] for item in under)
         for item in under:
-            out.write(f"remove {item[2]}\n")
             fillers[index].remove(item)
+            if item[3] == "free":
+                continue
+            out.write(f"remove {item[2]}\n")
             if item[3] == "decap":
                 decap_removed[item[4]] += 1
                 decap_sites += item[4]
@@ -275,21 +287,15 @@ def main():
                 rerouted.add(net)
                 out.write(f"reroute {net}\n")
         for start, end in ((low, x), (x + width, high)):
-            position = start
-            while position < end:
-                free = (end - position) // site
-                for kind, choices in (("decap", DECAP_SITES), ("fill", FILL_SITES)):
-                    fits = [count for count in choices if count <= free]
-                    if fits:
-                        count = fits[0]
-                        break
-                fill_serial += 1
-                out.write(f"fill uhd_fill_{fill_serial} sky130_fd_sc_hd__{kind}_{count} {position} {row_y} {orient}\n")
-                fillers[index].append((position, position + count * site, f"uhd_fill_{fill_serial}", kind, count))
-                if kind == "decap":
-                    decap_removed[count] -= 1
-                position += count * site
+            fill_serial = refill(out, fillers[index], start, end, row_y, orient, site, fill_serial, decap_removed)
         fillers[index].sort()
+
+    # free sites that no new cell took
+    for index, spans in fillers.items():
+        for item in [item for item in spans if item[3] == "free"]:
+            spans.remove(item)
+            fill_serial = refill(out, spans, item[0], item[1], rows[index][1], rows[index][2], site, fill_serial,
+                                 decap_removed)
     out.close()
     displacement.sort()
     print(f"uhd_place: distance from target, median {displacement[len(displacement) // 2][0] / 1000:.1f} um, "
@@ -297,6 +303,25 @@ def main():
     print(f"uhd_place: {len(rerouted)} nets of the start run over new cells and are routed again")
     print(f"uhd_place: {len(order)} cells placed; decap removed less refill: "
           + ", ".join(f"{number} decap_{count}" for count, number in sorted(decap_removed.items()) if number))
+
+
+def refill(out, spans, start, end, row_y, orient, site, serial, decap_removed):
+    """Decap, and fill where less than three sites are left, over [start, end)."""
+    position = start
+    while position < end:
+        free = (end - position) // site
+        for kind, choices in (("decap", DECAP_SITES), ("fill", FILL_SITES)):
+            fits = [count for count in choices if count <= free]
+            if fits:
+                count = fits[0]
+                break
+        serial += 1
+        out.write(f"fill uhd_fill_{serial} sky130_fd_sc_hd__{kind}_{count} {position} {row_y} {orient}\n")
+        spans.append((position, position + count * site, f"uhd_fill_{serial}", kind, count))
+        if kind == "decap":
+            decap_removed[count] -= 1
+        position += count * site
+    return serial
 
 
 def candidate_xs(x0, x1, width, site, target):
