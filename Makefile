@@ -413,6 +413,12 @@ PICTURE_compact := doc/images/compact.png
 picture:
 	python3 scripts/layout_picture.py $(FINAL_DEF) $(VIEWS) $(PICTURE_$(LAYOUT)) 900
 
+# The UHD ECO's routed layout with its added cells marked in white
+.PHONY: uhd-picture
+uhd-picture:
+	awk '$$1 == "added" && ($$2 == "logic" || $$2 == "flop") { print $$NF }' $(UHD_PATCH)/cells.rpt > $(UHD)/added_cells.txt
+	python3 scripts/layout_picture.py $(UHD_DEF) $(VIEWS) doc/images/uhd.png 900 $(UHD)/added_cells.txt
+
 # ===========================================================================
 # Checks
 # ===========================================================================

@@ -2,7 +2,10 @@
 # ---------------------------------------------------------------------------
 # layout_picture.py: placement picture with cells colored by unit
 # ---------------------------------------------------------------------------
-"""Usage: layout_picture.py DEF LEF_DIR PNG [WIDTH]"""
+"""Usage: layout_picture.py DEF LEF_DIR PNG [WIDTH [MARKED]]
+
+MARKED names a file of cell names, one a line, drawn as white squares over
+the rest."""
 
 import re
 import struct
@@ -19,6 +22,7 @@ UNIT_COLORS = {
 }
 OTHER_COLOR = (150, 150, 150)
 MACRO_COLOR = (90, 90, 110)
+MARK_COLOR = (255, 255, 255)
 BACKGROUND = (16, 16, 16)
 
 
@@ -95,6 +99,23 @@ def main():
             for column in range(max(0, left), right + 1):
                 edge = row in (top, bottom) or column in (left, right)
                 pixels[row][column] = [230, 230, 230] if edge else list(MACRO_COLOR)
+
+    # marked cells on top
+    if len(sys.argv) > 5:
+        marked = {line.split()[0].replace('\\', '') for line in open(sys.argv[5]) if line.strip()}
+        found = 0
+        for name, master, x, y, _ in cells:
+            if name not in marked:
+                continue
+            found += 1
+            column = min(width - 1, int(x * scale))
+            row = min(height - 1, int((die[3] - y) * scale))
+            for dr in (-1, 0, 1):
+                for dc in (-1, 0, 1):
+                    if 0 <= row + dr < height and 0 <= column + dc < width:
+                        pixels[row + dr][column + dc] = list(MARK_COLOR)
+        if found != len(marked):
+            sys.exit(f'layout_picture: {len(marked) - found} of {len(marked)} marked cells are not in {def_path}')
 
     rows = [[channel for pixel in row for channel in pixel] for row in pixels]
     write_png(png, width, height, rows)
