@@ -465,6 +465,7 @@ if {$stage eq "size"} {
   }
   close $channel
   set changed 0
+  set stuck 0
   set report [open $out/sizing.rpt w]
   puts $report [format "%-28s %-12s %8s %8s %8s  %s" cell master "slew ns" "load fF" "slack ns" change]
   foreach inst [$block getInsts] {
@@ -490,6 +491,9 @@ if {$stage eq "size"} {
         if {$change ne ""} {
           dict set sizes $name $change
           incr changed
+        } elseif {$slew > 1.0} {
+          set change "none stronger, over the limit"
+          incr stuck
         } else {
           set change "none stronger"
         }
@@ -503,4 +507,5 @@ if {$stage eq "size"} {
   dict for {name master} $sizes { puts $channel "$name $master" }
   close $channel
   puts "uhd_eco: $changed cells take a stronger master"
+  if {$stuck > 0} { error "uhd_eco: $stuck cells stay over the slew limit with no stronger master, see $out/sizing.rpt" }
 }

@@ -35,8 +35,8 @@ NEW_FLOPS = [
     ("sl_width_m1[7]", "sdfrtp_1", "sl_width_m1[6]", "width_m1_7", None),
     ("pf_col[7]", "sedfxtp_1", "pf_col[6]", "pf_want_7", "pf_start"),
     ("pf_wide", "sedfxtp_1", "pf_pair", "line_wide", "pf_start"),
-    ("div_rem[13]", "sedfxtp_1", "div_rem[12]", "div_rem_next[13]", "div_rem_load"),
-    ("div_rem[14]", "sedfxtp_1", "div_rem[12]", "div_rem_next[14]", "div_rem_load"),
+    ("div_rem[13]", "sedfxtp_1", "div_rem[12]", "div_rem_next[13]", "div_rem_load_x"),
+    ("div_rem[14]", "sedfxtp_1", "div_rem[12]", "div_rem_next[14]", "div_rem_load_x"),
 ]
 
 
@@ -363,6 +363,7 @@ def plan(args, instances, inputs, found, flop):
     new_nets = sorted({net for port, net in rename.items() if port not in logic_ports["input"]})
     for flop_name, *_ in NEW_FLOPS:
         new_nets.append(flop_net(flop_name))
+    new_nets.append(port_net("div_rem_load") + "_x")
     for net in new_nets:
         changes.append(("net", net))
     for cell, name, pins in logic:
@@ -412,9 +413,18 @@ def plan(args, instances, inputs, found, flop):
         changes.append(("connect", flop(f"line_rd_addr[{bit}]")[0], "D", port_net(f"rd_addr[{bit}]")))
     for bit in range(7):
         changes.append(("connect", flop(f"unit_count[{bit}]")[0], "D", port_net(f"unit_count_next[{bit}]")))
+    # The remainder's enable reaches all 15 remainder flops, so it gets a
+    # buffer of its own, which the sizing rounds may strengthen.
+    enable_buffer = PREFIX + "div_rem_load_buf"
+    enable = port_net("div_rem_load") + "_x"
+    master = sizes.pop(enable_buffer, "buf_4")
+    changes.append(("cell", enable_buffer, master))
+    added.append((enable_buffer, master, "logic"))
+    changes.append(("connect", enable_buffer, "A", port_net("div_rem_load")))
+    changes.append(("connect", enable_buffer, "X", enable))
     for bit in range(13):
         changes.append(("connect", flop(f"div_rem[{bit}]")[0], "D", port_net(f"div_rem_next[{bit}]")))
-        changes.append(("connect", flop(f"div_rem[{bit}]")[0], "DE", port_net("div_rem_load")))
+        changes.append(("connect", flop(f"div_rem[{bit}]")[0], "DE", enable))
 
     with open(os.path.join(args.out, "flops.txt"), "w") as handle:
         for flop_name, cell, sibling, data, load in NEW_FLOPS:
