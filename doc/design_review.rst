@@ -741,7 +741,7 @@ had to answer, and N19 a weakness found while the ECO was built.
      - Hold on a new scan link 400 um from its chain neighbour, left to
        sign-off.
      - serious
-     - Links are kept within 150 um by the chain limit (116 um longest).
+     - Links are kept within 150 um by the chain limit (114 um longest).
      - sign-off hold in shift mode, scan shift, run 021
    * - N17
      - The frozen check passing because the start is the ECO's own rebuild

@@ -3495,7 +3495,7 @@ scan flops stitched into chains of their own clock. Every chain of a clock
 may grow to a common limit, the least that lets each new flop join after a
 chain flop within 150 um whose link to its successor has no buffer, and
 pairs are taken shortest link first. The ``clk`` chains grow to at most
-1,511 flops (release 1.3: 1,508), and the longest new link is 116 um. The
+1,511 flops (release 1.3: 1,508), and the longest new link is 114 um. The
 flag's flop of release 1.3 stays off scan. The layout step writes the chain
 report that the scan shift reads.
 
@@ -3511,4 +3511,53 @@ slow corner with the kit's max rules and the SDC's derates at 12.0 ns,
 gives the next stronger master of its function to every added cell whose
 output slew passes 0.75 ns or whose setup slack is under 0.1 ns, and
 places and routes the patch again from the start with those masters. The
-rounds end when one changes nothing.
+rounds end when one changes nothing, at most six, and a cell over the
+limit with no stronger master stops them. The remainder's enable reaches
+15 flops and gets a buffer of its own. Hold needed no repair: the
+sign-off reads +0.048 ns at ff (release 1.3: +0.100 ns), the least on the
+new scan links, and the rounds add no hold cell.
+
+17.7 Results
+------------
+
+The UHD ECO was built and signed off in run 021, whose results are set
+against the targets of the change in the following table.
+
+=================================== ======================= =========================== ===========================
+Target                              Limit                   75 MHz                      83 MHz
+=================================== ======================= =========================== ===========================
+sign-off verdict                    SIGNOFF PASS            SIGNOFF PASS, 30 checks     SIGNOFF PASS, 30 checks
+setup slack, ss, func / shift       0                       +0.739 / +0.739 ns          +0.227 / +0.739 ns
+hold slack, ff                      0                       +0.048 ns                   +0.048 ns
+derated setup / hold, own           0                       +0.751 / +0.084 ns          +0.224 / +0.084 ns
+power                               release 1.3 + 0.5 mW    95.25 mW (95.72)            106.27 mW (106.73)
+clock insertion, skew, own report   start + 10 ps           3.461, 0.652 ns (3.453,     3.461, 0.652 ns, open
+                                                            0.644), open
+trunk rule                          no segment off          none off
+routed netlist proof                twice-patched RTL       equivalent; swapped copy not equivalent
+benches on the routed netlist       pass                    18 of 18 from a random start
+UHD bins a cycle                    1.5                     1.908 (RTL and routed netlist)
+scan shift                          every chain             8 of 8, chains 1,505 to 1,511
+cells added, removed, resized       -                       404, 213, 0 (start cells); 9 added cells
+                                                            sized in the rounds
+decap                               -                       204,805 cells, 8.592 nF (start: 204,724, 8.597)
+static IR drop                      3% per rail             0.127%                      0.142%
+DRC, LVS, antenna, routing          clean                   clean
+=================================== ======================= =========================== ===========================
+
+The clock report's latest sink lies under the top-line write-data gate,
+which the ECO leaves alone. New wires beside that gate's leaf net add
+5.4 fF to it (76.0 to 81.5 fF), and the sink arrives 18 ps later than in
+release 1.3. Two attempts to hold new wires a track away from untouched
+clock wires near the new cells did not route, and the target stays open
+(``signoff/pending``).
+
+17.8 Layout
+-----------
+
+.. image:: images/uhd.png
+   :width: 600
+
+The picture shows the routed UHD layout of run 021, written by ``make
+uhd-picture``: the 404 added cells in white over the cells colored by unit,
+in the binarizer's front stage.

@@ -33,6 +33,7 @@ Run   Stage reached   WNS     TNS    Hold   Overflow   DRC       Area (um2)
 018   GDS (layout F)  n/a     n/a    n/a    0 (F)      0 (F)     n/a
 019   sign-off        +0.400  0      +0.097 0          0         2,539,665
 020   sign-off        +0.636  0      +0.082 0          0         2,536,188
+021   sign-off, UHD   +0.227  0      +0.048 n/a        0         2,546,606
 ===== =============== ======= ====== ====== ========== ========= ============
 
 Area is the instances' area (cells and macros) in run 001, and cell area after
@@ -82,3 +83,7 @@ release 1.4: ``make signoff`` of the block, its ECO and the derivative from
 a clean clone, and ``.ci/run``. Its row is the derivative's; the block's
 figures equal run 017's. The derivative's area is its cell and SRAM area
 from the sign-off command.
+Run 021 builds the UHD ECO on the release 1.3 layout and signs it off at
+both grades in the working tree; its row is the 83 MHz configuration's,
+routed incrementally without a global route of the whole block, and its
+area is the sign-off command's cell area plus macro area.
