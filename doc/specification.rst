@@ -3467,9 +3467,9 @@ whose outputs reach no load once the changes are made, among them the old
 division, unless it reached none before (the spare cells). It writes the
 frozen table of both UHD sign-off configurations, and make fails when the
 committed copy differs. A first trial matched the unit count's saturation
-to a net that also held a rare term of the column load, and the routed
-proof failed at the unit count's bit 6; the support rule came from that
-(run 021).
+to a net that also held a rare term of the column load, and the proof of
+the patched netlist found no relation, naming the unit count's bit 6; the
+support rule came from that (run 021).
 
 17.4 Placement
 --------------

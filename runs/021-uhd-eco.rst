@@ -35,9 +35,10 @@ following table; the last is the one kept.
 ================================= ====================================================
 Form of the added logic           Result
 ================================= ====================================================
-7-bit points widened by gates,    routed proof failed at the unit count's bit 6: its
-saturation matched by simulation  saturation net also held a rare term of the column
-                                  load; the support rule followed
+7-bit points widened by gates,    the proof of the patched netlist found no relation and
+saturation matched by simulation  named the unit count's bit 6: its saturation net also
+                                  held a rare term of the column load; the support
+                                  rule followed
 read address held only where the  proof inconclusive from some power-up state: the
 flop has an enable                address flop without enable lost its hold term
 synthesized for a 12.0 ns clock   -4.58 ns at 12.0 ns on the remainder's enable
