@@ -734,7 +734,7 @@ had to answer, and N19 a weakness found while the ECO was built.
        is low, or arrives 0.3 ns from its launch.
      - serious
      - Each new flop takes a leaf of its sibling's branch chosen by the
-       sibling's arrival; all took the sibling's own leaf, within 8 ps of
+       sibling's arrival; all took the sibling's own leaf, within 7 ps of
        it.
      - clock leaf report, routed proof and own clock report, run 021
    * - N16

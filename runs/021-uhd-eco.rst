@@ -149,6 +149,12 @@ hand-off check read them back: 10 of 10 items at each grade.
   (their wire 310.5 to 386.2 pF) and +0.12 mW on the packer's (22.9 to
   33.3 pF), against -0.15 mW of clock and -0.12 mW of hold cells.
 
+``.ci/run`` on a clean clone of commit c6c9584 with an empty HOME gave
+25 passed, 0 failed in 15 min 57 s, its four lanes side by side and a
+release run beside it. A first clean clone of d56adaf gave 23 of 25: the
+binarizer's and top level's unit benches ran the uhd_* cases on the frozen
+RTL, and they now leave them to the UHD bench.
+
 7 Not run
 =========
 
