@@ -34,6 +34,7 @@ Run   Stage reached   WNS     TNS    Hold   Overflow   DRC       Area (um2)
 019   sign-off        +0.400  0      +0.097 0          0         2,539,665
 020   sign-off        +0.636  0      +0.082 0          0         2,536,188
 021   sign-off, UHD   +0.227  0      +0.048 n/a        0         2,546,606
+022   stopped, disk   n/a     n/a    n/a    n/a        n/a       n/a
 ===== =============== ======= ====== ====== ========== ========= ============
 
 Area is the instances' area (cells and macros) in run 001, and cell area after
@@ -87,3 +88,5 @@ Run 021 builds the UHD ECO on the release 1.3 layout and signs it off at
 both grades in the working tree; its row is the 83 MHz configuration's,
 routed incrementally without a global route of the whole block, and its
 area is the sign-off command's cell area plus macro area.
+Run 022 is the first release run of release 1.5, which stopped when the
+disk filled after 97 minutes; its steps until then passed.
