@@ -159,4 +159,4 @@ RTL, and they now leave them to the UHD bench.
 =========
 
 The release run of release 1.5 (``make signoff`` of seven levels from a
-clean clone) was not run.
+clean clone) stopped on a full disk before the UHD sign-offs (run 022).
