@@ -161,7 +161,7 @@ next SLICE starts from its own fields: the slices after it are coded as the
 standard says.
 
 The slice is coded from the table prepared for it when the last PREPARE before
-it carried the same slice type and SliceQPY. Otherwise the table is initialized
+it carried the same slice type and SliceQPY, compared as sent. Otherwise the table is initialized
 for the SLICE token's own values, and coding waits until that is done. The
 packer starts the NAL unit with the start code 0x00000001.
 
@@ -189,7 +189,7 @@ Bits      Field                 Values
 ========= ===================== ================================================
 63:60     kind                  0x4
 59        mb_skip_flag          1 for P_Skip or B_Skip
-58        field                 mb_field_decoding_flag of the pair (MBAFF only)
+58        field                 mb_field_decoding_flag of the pair (MBAFF frames only, ignored otherwise)
 57:52     mb_type               the slice type's numbering, ignored when skipped
 51:48     sub_mb_type[0]        for P_8x8 and B_8x8
 47:44     sub_mb_type[1]
@@ -222,7 +222,7 @@ Bits      Field                 Values
 ========= ===================== ================================================
 63:60     kind                  0x5
 59:56     element               see below
-55:52     block                 luma4x4BlkIdx of the partition's top-left block
+55:52     block                 luma4x4BlkIdx of the partition's top-left block, ref_idx and mvd only, ignored for elements 0 to 2
 51:48     8x8 mask              ref_idx only: 8x8 blocks that the partition covers
 47:32     4x4 mask              mvd only: bit i set for luma4x4BlkIdx i covered
 31        component             mvd only: 0 horizontal, 1 vertical
@@ -312,7 +312,8 @@ emulation-prevention byte 0x03 is inserted after every two zero bytes that
 follow the start code whenever the next byte is 0x00 to 0x03. Bytes fill the
 words from bits 7:0 upwards. The last word of a packet has ``m_axis_tlast``
 high and ``m_axis_tkeep`` 4'b0001, 4'b0011, 4'b0111 or 4'b1111. No
-``cabac_zero_word`` is appended.
+``cabac_zero_word`` is appended. Where a picture needs cabac_zero_words (H.264,
+clause 7.4.2.10), the system appends them after the picture's last packet.
 
 ``m_axis_tvalid`` does not fall before its transfer, and data and strobes hold
 while it waits. The block holds 256 words in its output FIFO and stalls the
@@ -371,8 +372,8 @@ Bit   Name                    Meaning
 0     busy                    a slice has started and not yet left the stream
 1     prepared                the standby table holds the prepared slice's states
 2     initializing            a table initialization is running
-3     active                  index of the active context table
-4     fifo_empty              the output FIFO is empty
+3     active                  index of the active context table, 0 after a core reset
+4     fifo_empty              no word waits in the output FIFO or in the registers between it and the stream port
 ===== ======================= ================================================
 
 6 Ordering and collisions

@@ -646,7 +646,7 @@ SLICE, otherwise                    parameters set from the SLICE, the
                                     initialization started, then as above
 =================================== ===========================================
 
-Slice types are compared as sent, so a P table is initialized again for a B
+Slice types and SliceQPY fields are compared as sent, so a P table is initialized again for a B
 slice of the same SliceQPY although the states agree. A core reset clears the
 flag. ``status_prepared`` is the flag while no initialization runs,
 ``status_initializing`` the engine's busy state and ``status_active`` the index
