@@ -940,6 +940,15 @@ uhd-equivalence: $(UHD_NETLIST)
 uhd-function: $(UHD)/rtl.done
 	signoff run signoff/$(TOP)_uhd.toml --only lock,design,bench,coverage,mutants --out build/signoff/uhd_function
 
+# The resolve stage's unit bench on the twice-patched RTL, and on the
+# release 1.3 RTL, whose 25-bit run must fail the runs past 2^25 bits
+.PHONY: uhd-unit
+uhd-unit: $(UHD)/rtl.done
+	RTL_BITS=$(UHD_RTL)/lyssa_coder_bits.sv BUILD=$(abspath $(UHD))/unit_patched sh tests/unit/coder_bits/run.sh
+	! RTL_BITS=rtl/lyssa_coder_bits.sv BUILD=$(abspath $(UHD))/unit_release sh tests/unit/coder_bits/run.sh \
+	  > $(UHD)/unit_release.log 2>&1
+	grep -E '^(pass|FAIL)|passed' $(UHD)/unit_release.log
+
 # Both grades' constraints on the synthesized netlist
 uhd-early: $(UHD_NETLIST)
 	for toml in $(UHD_TOMLS); do \

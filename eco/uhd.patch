@@ -163,3 +163,54 @@
        end
      end
    end
+--- a/rtl/lyssa_coder_bits.sv
++++ b/rtl/lyssa_coder_bits.sv
+@@ -37,7 +37,7 @@
+   localparam logic [1:0] PACK_END   = 2'd3;
+ 
+   // longest run of a resolved group written in one cycle
+-  localparam logic [24:0] RUN_STEP = 25'd32;
++  localparam logic [26:0] RUN_STEP = 27'd32;
+ 
+   // -------------------------------------------------------------------------
+   // Chunk
+@@ -71,11 +71,12 @@
+   // -------------------------------------------------------------------------
+ 
+   // The group is the last 0 written and the run of 1s after it, which a
+-  // carry turns into a 1 and a run of 0s. The run length has no bound, so
+-  // a long one leaves in steps while the chunk waits.
++  // carry turns into a 1 and a run of 0s. The run is bounded only by the
++  // 103.7 million bits of a slice of 32,400 macroblocks, so it is counted
++  // in 27 bits, and a long one leaves in steps while the chunk waits.
+   logic        group;
+   logic        group_mute;
+-  logic [24:0] group_run;
++  logic [26:0] group_run;
+   logic        first;
+ 
+   logic        is_bins;
+@@ -106,7 +107,7 @@
+     if (!rst_n) begin
+       group      <= 1'b0;
+       group_mute <= 1'b0;
+-      group_run  <= 25'd0;
++      group_run  <= 27'd0;
+       first      <= 1'b1;
+     end else if (in_valid && record_ready) begin
+       if (in_kind == KIND_SLICE || in_kind == KIND_INIT) begin
+@@ -116,12 +117,12 @@
+         group_mute <= 1'b1;
+         group_run  <= group_run - RUN_STEP;
+       end else if (is_bins && keep_run) begin
+-        group_run <= group_run + 25'(in_shift);
++        group_run <= group_run + 27'(in_shift);
+         first     <= first & (in_shift == 5'd0);
+       end else if (is_bins) begin
+         group      <= new_group;
+         group_mute <= mute_new;
+-        group_run  <= 25'(zero_at);
++        group_run  <= 27'(zero_at);
+         first      <= first & (in_shift == 5'd0);
+       end
+     end

@@ -59,10 +59,12 @@ compact_lane() {
   step compact equivalence-placed-compact make equivalence-placed LAYOUT=compact
 }
 
-# the UHD ECO: benches, coverage and mutants of the twice-patched RTL, its
-# synthesis with the early sign-off of both grades, and its proof
+# the UHD ECO: benches, coverage and mutants of the twice-patched RTL, the
+# resolve stage's unit bench, the synthesis with the early sign-off of both
+# grades, and its proof
 uhd_lane() {
   step uhd uhd-function make uhd-function
+  step uhd uhd-unit make uhd-unit
   step uhd uhd-early make uhd-early
   step uhd uhd-equivalence make uhd-equivalence
 }
