@@ -993,14 +993,18 @@ $(UHD)/logic/uhd_logic.v: eco/uhd_logic.sv tools/synth_logic.tcl tools/tools.mk
 	mkdir -p $(UHD)/logic
 	$(call synthesize_logic,$(UHD)/logic,uhd_logic,eco/uhd_logic.sv) > $(UHD)/logic/synth.log 2>&1
 
+$(UHD)/run_logic/uhd_run_logic.v: eco/uhd_run_logic.sv tools/synth_logic.tcl tools/tools.mk
+	mkdir -p $(UHD)/run_logic
+	$(call synthesize_logic,$(UHD)/run_logic,uhd_run_logic,eco/uhd_run_logic.sv) > $(UHD)/run_logic/synth.log 2>&1
+
 UHD_SIZES := $(UHD)/sizes.txt
 
-uhd-patch: $(UHD)/logic/uhd_logic.v
+uhd-patch: $(UHD)/logic/uhd_logic.v $(UHD)/run_logic/uhd_run_logic.v
 	test -s $(UHD_START)/$(TOP)_eco.v
 	rm -rf $(UHD_PATCH)
 	touch $(UHD_SIZES)
 	python3 scripts/uhd_logic.py --sizes $(UHD_SIZES) $(UHD_START)/$(TOP)_eco.v $(UHD)/logic/uhd_logic.v \
-	  $(LIBERTY_SLOW) $(UHD_PATCH) | tee $(UHD_PATCH).log
+	  $(UHD)/run_logic/uhd_run_logic.v $(LIBERTY_SLOW) $(UHD_PATCH) | tee $(UHD_PATCH).log
 	python3 scripts/uhd_place.py $(UHD_START)/$(TOP)_eco.def $(CELL_LEF) $(UHD_PATCH)/changes.txt \
 	  $(UHD_PATCH)/placement.txt | tee -a $(UHD_PATCH).log
 	diff $(UHD_FROZEN) $(UHD_PATCH)/frozen.toml \

@@ -456,7 +456,8 @@ if {$stage eq "size"} {
   # whose output slew passes 0.75 ns (the limit is 1.0 ns), which also keeps
   # its load within the master's table, or that sits on a path with less
   # than 0.1 ns of setup slack at 12.0 ns, takes the next stronger master of its
-  # function, and the next round places and routes it again.
+  # function, and the next round places and routes it again. A cell over the
+  # slew limit or under zero slack with no stronger master stops the rounds.
   load_timing 1
   set channel [open $::env(LYSSA_UHD_SIZES) r]
   set sizes {}
@@ -491,9 +492,10 @@ if {$stage eq "size"} {
         if {$change ne ""} {
           dict set sizes $name $change
           incr changed
-        } elseif {$slew > 1.0} {
+        } elseif {$slew > 1.0 || $slack < 0.0} {
           set change "none stronger, over the limit"
           incr stuck
+          report_checks -path_delay max -through $pin -digits 3 > $out/path_$stuck.rpt
         } else {
           set change "none stronger"
         }
@@ -507,5 +509,7 @@ if {$stage eq "size"} {
   dict for {name master} $sizes { puts $channel "$name $master" }
   close $channel
   puts "uhd_eco: $changed cells take a stronger master"
-  if {$stuck > 0} { error "uhd_eco: $stuck cells stay over the slew limit with no stronger master, see $out/sizing.rpt" }
+  if {$stuck > 0} {
+    error "uhd_eco: $stuck cells stay over the slew limit or under zero slack with no stronger master, see $out/sizing.rpt"
+  }
 }

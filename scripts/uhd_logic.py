@@ -3,10 +3,10 @@
 # uhd_logic.py: netlist changes of the UHD layout ECO
 # ---------------------------------------------------------------------------
 #
-# uhd_logic.py START.v LOGIC.v LIBERTY OUT_DIR
+# uhd_logic.py START.v LOGIC.v RUN_LOGIC.v LIBERTY OUT_DIR
 #
-# START.v is the netlist of the routed release 1.3 layout and LOGIC.v the
-# synthesized eco/uhd_logic.sv. The points of release 1.3 whose function
+# START.v is the netlist of the routed release 1.3 layout, and LOGIC.v and
+# RUN_LOGIC.v the synthesized eco/uhd_logic.sv and eco/uhd_run_logic.sv. The points of release 1.3 whose function
 # the patch changes are found in START.v by simulation: every net's value
 # over random states of the flops is compared with the release 1.3 function
 # of each point, and a point must match exactly one net that no buffer or
@@ -16,6 +16,7 @@
 
 import argparse
 import os
+import random
 import re
 import sys
 
@@ -24,6 +25,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist_sim
 
 FRONT = "u_binarizer.u_front."
+BITS = "u_coder.u_bits."
+LOW = "u_coder.u_low."
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
 PREFIX = "uhd_"
 
@@ -37,11 +40,13 @@ NEW_FLOPS = [
     ("pf_wide", "sedfxtp_1", "pf_pair", "line_wide", "pf_start"),
     ("div_rem[13]", "sedfxtp_1", "div_rem[12]", "div_rem_next[13]", "div_rem_load_x"),
     ("div_rem[14]", "sedfxtp_1", "div_rem[12]", "div_rem_next[14]", "div_rem_load_x"),
+    (BITS + "group_run[25]", "sdfrtp_1", BITS + "group_run[24]", "run_high_next[0]", None),
+    (BITS + "group_run[26]", "sdfrtp_1", BITS + "group_run[24]", "run_high_next[1]", None),
 ]
 
 
 def flop_net(name):
-    return FRONT + name
+    return name if name.startswith("u_") else FRONT + name
 
 
 class Vectors:
@@ -104,7 +109,27 @@ def release_points(values, vectors):
     width_equal = vectors.equal(pos_x, width_m1)
     next_x = vectors.select(width_equal, [0] * 7, vectors.increment(pos_x))
     pf_want = vectors.select(pf_lock, pos_x, next_x)
+    # the resolve stage's run, its compare with the 32-bit step, and the
+    # long and keep terms of the pending group
+    run = [values[f"{BITS}group_run[{bit}]"] for bit in range(25)]
+    chunk = [values[f"{LOW}out_chunk[{bit}]"] for bit in range(23)]
+    shift = [values[f"{LOW}out_shift[{bit}]"] for bit in range(5)]
+    step = [0] * 25
+    step[5] = vectors.mask
+    above_step = vectors.greater(run, step)
+    carry = 0
+    has_zero = 0
+    for amount in range(32):
+        selected = vectors.equal(shift, [vectors.mask if (amount >> bit) & 1 else 0 for bit in range(5)])
+        if amount < 23:
+            carry |= selected & chunk[amount]
+        has_zero |= selected & vectors.any([~bit & vectors.mask for bit in chunk[:amount]])
+    group = values[BITS + "group"]
+    resolve = group & (carry | has_zero | values[LOW + "out_flush"]) & vectors.mask
     points = {
+        "run_above_step_old": above_step,
+        "long_run": resolve & above_step,
+        "keep_run": group & ~resolve & vectors.mask,
         "avail_a_old": vectors.any(pos_x) & vectors.any(unit_count),
         "avail_b_old": vectors.greater(unit_count, width_m1),
         "width_differs_old": ~width_equal & vectors.mask,
@@ -114,6 +139,19 @@ def release_points(values, vectors):
     for bit in range(7):
         points[f"pf_want[{bit}]"] = pf_want[bit]
     return points
+
+
+def draw_run(simulator, seed):
+    """Random runs of the pending group, each of a random length, since a
+    run of random bits is almost never within the 32-bit step."""
+    generator = random.Random(seed)
+    lengths = [generator.randint(0, 27) for _ in range(simulator.width)]
+    for bit in range(25):
+        below = 0
+        for index, length in enumerate(lengths):
+            if length > bit:
+                below |= 1 << index
+        simulator.values[f"{BITS}group_run[{bit}]"] = generator.getrandbits(simulator.width) & below
 
 
 def support(net, drivers, instances, allowed, limit=4000):
@@ -148,7 +186,12 @@ def point_supports():
         return {flop_net(f"{name}[{bit}]") for bit in range(width)}
 
     column = register("pos_x", 7) | register("sl_width_m1", 7) | {flop_net("pf_lock")}
+    run = register(BITS + "group_run", 25)
+    chunk = register(LOW + "out_chunk", 23) | register(LOW + "out_shift", 5) | {LOW + "out_flush", BITS + "group"}
     supports = {
+        "run_above_step_old": run,
+        "long_run": run | chunk,
+        "keep_run": chunk,
         "avail_a_old": register("pos_x", 7) | register("unit_count", 7),
         "avail_b_old": register("unit_count", 7) | register("sl_width_m1", 7),
         "width_differs_old": register("pos_x", 7) | register("sl_width_m1", 7),
@@ -200,6 +243,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("start")
     parser.add_argument("logic")
+    parser.add_argument("run_logic")
     parser.add_argument("liberty")
     parser.add_argument("out")
     parser.add_argument("--vectors", type=int, default=16384)
@@ -211,6 +255,7 @@ def main():
     liberty = netlist_sim.read_liberty(args.liberty)
     instances, ports = netlist_sim.read_netlist(args.start)
     simulator = netlist_sim.Simulator(liberty, instances, ports, width=args.vectors, held={"scan_en": 0})
+    draw_run(simulator, 1)
     simulator.run()
     mask = simulator.mask
     vectors = Vectors(mask)
@@ -260,6 +305,27 @@ def main():
     for bit in range(1, 9):
         inputs[f"wr_addr_old[{bit}]"] = flop(f"line_wr_addr[{bit}]")[2]["D"]
         inputs[f"line_rd_addr[{bit}]"] = flop_net(f"line_rd_addr[{bit}]")
+
+    # the run and the input's shift, the run's compare and the group's
+    # terms, the record load (the record clock gate's enable) and the
+    # input's kind
+    for bit in range(2):
+        inputs[f"run_high[{bit}]"] = flop_net(f"{BITS}group_run[{25 + bit}]")
+    for bit in range(25):
+        inputs[f"run_low[{bit}]"] = flop_net(f"{BITS}group_run[{bit}]")
+    for bit in range(5):
+        inputs[f"run_shift[{bit}]"] = f"{LOW}out_shift[{bit}]"
+    for point, port, inverted in (("run_above_step_old", "run_above_step_old", False),
+                                  ("long_run", "long_run_n", True), ("keep_run", "keep_run_n", True)):
+        if found[point][1] != inverted:
+            raise SystemExit(f"uhd_logic: {point} is held in the other polarity, which the logic does not take")
+        inputs[port] = found[point][0]
+    gates = [pins for cell, name, pins in instances if name.startswith(BITS + "u_record_field_gate.")]
+    if len(gates) != 1:
+        raise SystemExit(f"uhd_logic: {len(gates)} record field clock gates")
+    inputs["record_load"] = gates[0]["GATE"]
+    for bit in range(3):
+        inputs[f"record_in_kind[{bit}]"] = f"{LOW}out_kind[{bit}]"
 
     # the slice and position enables, by the flops that load on them
     values = simulator.values
@@ -334,7 +400,6 @@ def main():
 def plan(args, instances, inputs, found, flop):
     """The changes in order: nets, added cells, their pins, moved loads,
     reconnected pins of start cells and removed cells."""
-    logic, logic_ports = netlist_sim.read_netlist(args.logic)
     changes = []
     added = []
     sizes = {}
@@ -347,32 +412,36 @@ def plan(args, instances, inputs, found, flop):
     def port_net(port):
         return PREFIX + re.sub(r"\W+", "_", port).strip("_")
 
-    # nets of the added logic: its inputs read start nets, and its outputs
-    # and inner nets are new
-    rename = {}
-    for port in logic_ports["input"]:
-        if port not in inputs:
-            raise SystemExit(f"uhd_logic: input {port} of the added logic has no start net")
-        rename[port] = inputs[port]
-    for port in logic_ports["output"]:
-        rename[port] = port_net(port)
-    for cell, name, pins in logic:
-        for net in pins.values():
-            if net not in rename and net not in ("1'b0", "1'b1"):
-                rename[net] = PREFIX + "n" + re.sub(r"\W+", "", net)
-    new_nets = sorted({net for port, net in rename.items() if port not in logic_ports["input"]})
-    for flop_name, *_ in NEW_FLOPS:
-        new_nets.append(flop_net(flop_name))
-    new_nets.append(port_net("div_rem_load") + "_x")
-    for net in new_nets:
-        changes.append(("net", net))
-    for cell, name, pins in logic:
-        instance = PREFIX + re.sub(r"\W+", "", name)
-        cell = sizes.pop(instance, cell)
-        changes.append(("cell", instance, cell))
-        added.append((instance, cell, "logic"))
-        for pin, net in pins.items():
-            changes.append(("connect", instance, pin, rename.get(net, net)))
+    # Nets of the added logic: its inputs read start nets, and its outputs
+    # and inner nets are new. Each netlist's cells and inner nets take a
+    # prefix of their own, and the new flops' nets follow the first.
+    for index, (path, prefix) in enumerate(((args.logic, PREFIX), (args.run_logic, PREFIX + "run_"))):
+        logic, logic_ports = netlist_sim.read_netlist(path)
+        rename = {}
+        for port in logic_ports["input"]:
+            if port not in inputs:
+                raise SystemExit(f"uhd_logic: input {port} of the added logic has no start net")
+            rename[port] = inputs[port]
+        for port in logic_ports["output"]:
+            rename[port] = port_net(port)
+        for cell, name, pins in logic:
+            for net in pins.values():
+                if net not in rename and net not in ("1'b0", "1'b1"):
+                    rename[net] = prefix + "n" + re.sub(r"\W+", "", net)
+        new_nets = sorted({net for port, net in rename.items() if port not in logic_ports["input"]})
+        if index == 0:
+            for flop_name, *_ in NEW_FLOPS:
+                new_nets.append(flop_net(flop_name))
+            new_nets.append(port_net("div_rem_load") + "_x")
+        for net in new_nets:
+            changes.append(("net", net))
+        for cell, name, pins in logic:
+            instance = prefix + re.sub(r"\W+", "", name)
+            cell = sizes.pop(instance, cell)
+            changes.append(("cell", instance, cell))
+            added.append((instance, cell, "logic"))
+            for pin, net in pins.items():
+                changes.append(("connect", instance, pin, rename.get(net, net)))
 
     # new flops beside their siblings
     for flop_name, cell, sibling, data, load in NEW_FLOPS:
@@ -391,7 +460,7 @@ def plan(args, instances, inputs, found, flop):
             changes.append(("connect", instance, "DE", inputs[load] if load in inputs else port_net(load)))
 
     # the points take the widened functions
-    for point in ("avail_a", "avail_b", "width_differs", "prefetch_differs", "fetch_differs"):
+    for point in ("avail_a", "avail_b", "width_differs", "prefetch_differs", "fetch_differs", "run_above_step"):
         root, inverted = found[point + "_old"]
         net = port_net(point)
         if inverted:

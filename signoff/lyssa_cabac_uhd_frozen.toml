@@ -7,7 +7,7 @@
 [frozen]
 start  = "build/uhd/start/lyssa_cabac_eco.def"
 keep   = ["placement", "clock_tree", "pins", "outline"]
-reason = "the UHD logic joins the routed release 1.3 layout; the start cells keep their places and the tree its buffers, less the 213 cells whose logic the patch replaces and with the 7 new flops on leaves of their siblings' branches"
+reason = "the UHD logic joins the routed release 1.3 layout; the start cells keep their places and the tree its buffers, less the 213 cells whose logic the patch replaces and with the 9 new flops on leaves of their siblings' branches"
 except = [
   "_37685_",
   "_37686_",
@@ -229,4 +229,6 @@ except = [
   "u_binarizer.u_front.pf_wide$_DFFE_PP_",
   "u_binarizer.u_front.div_rem[13]$_DFFE_PP_",
   "u_binarizer.u_front.div_rem[14]$_DFFE_PP_",
+  "u_coder.u_bits.group_run[25]$_DFFE_PP0P_",
+  "u_coder.u_bits.group_run[26]$_DFFE_PP0P_",
 ]
