@@ -26,10 +26,12 @@ plan before its layout was built, and from its layouts, and F1 to F8 from the
 plan of release 1.3, the metal-only ECO, whose cases F1 to F6 were worked
 through the plan before the ECO was built, and G1 to G10 from the plan of
 release 1.4, the compact derivative: G1 to G4 are the findings of its
-review and G5 to G10 the cases that its plan had to answer, and N1 to N19
+review and G5 to G10 the cases that its plan had to answer, and N1 to N21
 from the plan of release 1.5, the UHD ECO: N1 to N7 are the findings of its
 review (there is no N4), N8 to N12 its minor findings, N13 to N18 the cases that its plan
-had to answer, and N19 a weakness found while the ECO was built.
+had to answer, N19 a weakness found while the ECO was built, and N20 and N21
+a fault found in the release 1.5 RTL after run 021 and a weakness of the
+sizing rounds found while it was mended.
 
 .. list-table::
    :header-rows: 1
@@ -770,3 +772,25 @@ had to answer, and N19 a weakness found while the ECO was built.
        sign-off command's gate runs do. The four-state run stays in as a
        listed miss.
      - ``make uhd-bench-four-state`` (fails), sign-off gatesim, run 021
+   * - N20
+     - A slice of release 1.5 may hold 32,400 macroblocks and carry 103.7
+       million bits, but the coder counted the run of outstanding 1s in 25
+       bits, sized on the 26.1 million bits of release 1.4's largest slice.
+       A run of 2^25 + 10 ones came out as 10 ones, and the NAL unit lost
+       2^25 bits.
+     - serious
+     - The UHD patch counts the run in 27 bits (134.2 million), and the
+       layout ECO adds run bits 26:25 with their carry, borrow and compare
+       logic (specification 17.1 to 17.3). No other count or bound of the
+       block depends on the length of a slice.
+     - ``make uhd-unit`` (fails on the release 1.3 RTL), routed proof, run 023
+   * - N21
+     - The sizing rounds ended with an added cell 1.12 ns short of setup at
+       12.0 ns, since a cell under zero slack with no stronger master was
+       only reported. The first form of the run bits read bit 24's next
+       state, which settles late.
+     - moderate
+     - The run bits' carry and borrow are formed from the flops, and the
+       rounds now stop on such a cell and write its path. A copy with one
+       added cell at its strongest master, timed at 10.5 ns, stopped them.
+     - ``make uhd-rounds``, run 023

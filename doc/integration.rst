@@ -532,7 +532,9 @@ Item                        Release 1.5
 SLICE token                 PicWidthInMbs - 1 in bits 39:32 (0 to 239 for frame pictures,
                             0 to 119 for MBAFF and field pictures), first_mb_in_slice in
                             bits 30:16 (0 to 32,399); both were reserved bits, so the
-                            pipeline's streams for release 1.3 code the same
+                            pipeline's streams for release 1.3 code the same; a slice
+                            may carry up to 103.7 million bits (32,400 macroblocks of
+                            3,200 bits)
 level of the streams        Level 5.1 for 3840x2160, which requires frame_mbs_only_flag
                             equal to 1; the pipeline must send no MBAFF or field picture
                             wider than 120 macroblocks
@@ -542,7 +544,7 @@ RTL reference               ``rtl/`` with ``eco/error_seen.patch`` and then
 views                       ``make uhd-handoff`` writes ``build/uhd/handoff/75mhz`` and
                             ``83mhz``, with the files of section 9, read back by the
                             hand-off check
-scan chains                 seven new scan flops on ``clk``; chains 0 to 6 hold 1,505
+scan chains                 nine new scan flops on ``clk``; chains 0 to 6 hold 1,505
                             to 1,511 flops (release 1.3: 1,505 to 1,508), chain 7 on
                             ``axil_clk`` is unchanged at 183
 =========================== ================================================================
@@ -553,5 +555,5 @@ scan chains                 seven new scan flops on ``clk``; chains 0 to 6 hold 
 Patterns come from the routed netlist of release 1.5
 (``build/uhd/lyssa_cabac_uhd.v``) with the chain lengths of its layout
 report (``build/uhd/layout/scan_chains.rpt``); those of release 1.3 no
-longer fit, since three chains are longer. The ERROR_SEEN flop stays off
+longer fit, since four chains are longer. The ERROR_SEEN flop stays off
 scan as in release 1.3 (section 11.3).

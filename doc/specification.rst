@@ -251,8 +251,9 @@ the bits already out. S is at most 22, so W has 33 bits.
 The resolve stage keeps the pending group, the last 0 out and the run of 1s
 after it, which a carry turns into a 1 and a run of 0s. The group is written
 once a later chunk holds a 0, carries into it or ends with a flush. The run
-length has no bound, so it is counted in 25 bits, above the 26.1 million bits
-of a slice of 8,160 macroblocks at 3,200 bits each. A group of more than 32
+length is bounded only by the slice, so it is counted in 25 bits, above the
+26.1 million bits of a slice of 8,160 macroblocks at 3,200 bits each
+(release 1.5 counts it in 27 bits, section 17.1). A group of more than 32
 bits leaves 32 bits a cycle while the coder holds its input. The first bit
 after SLICE or INIT is not written, as firstBitFlag requires. It is always 0
 and never reached by a carry.
@@ -3400,6 +3401,14 @@ width up to 240. The division that finds the first column from
 first_mb_in_slice takes 15 quotient steps in place of 13, which delays a
 slice's first macroblock by two cycles.
 
+A slice may now hold 32,400 macroblocks, and H.264 bounds a macroblock at
+3,200 bits (128 + RawMbBits), so a slice carries at most 103.7 million
+bits. The coder's run of outstanding 1s in the pending group (section
+2.4.3) is bounded only by that, and is counted in 27 bits, which hold
+134.2 million. No other count or bound of the block depends on the length
+of a slice: the register block's counters count across slices and wrap
+(interface, section 5.1).
+
 A SLICE with MbaffFrameFlag or field_pic_flag set and PicWidthInMbs above
 120 lies outside the interface. The record of column c then takes the place
 of column c mod 128, so that in pictures over 128 wide two columns share a
@@ -3411,20 +3420,22 @@ the next slice is coded as the standard says.
 ----------
 
 ``rtl/`` stays frozen. The change is the patch ``eco/uhd.patch`` to
-``lyssa_binarizer_front.sv``, which make applies to a copy of the RTL after
-the CONFIG flag patch of section 15 (``build/uhd/rtl``). The sign-off
-command elaborates the top at its defaults, so the change is in the RTL's
-text and not in a parameter. It adds 7 flip-flops: bit 7 of the slice width,
-of the column, of the unit count and of the prefetch column, bits 14:13 of
-the division's remainder, and the prefetch's address form.
+``lyssa_binarizer_front.sv`` and ``lyssa_coder_bits.sv``, which make
+applies to a copy of the RTL after the CONFIG flag patch of section 15
+(``build/uhd/rtl``). The sign-off command elaborates the top at its
+defaults, so the change is in the RTL's text and not in a parameter. It
+adds 9 flip-flops: bit 7 of the slice width, of the column, of the unit
+count and of the prefetch column, bits 14:13 of the division's remainder,
+the prefetch's address form, and bits 26:25 of the coder's run.
 
 17.3 Logic patch
 ----------------
 
 No tool computes the patch. The logic that differs from release 1.3 is
-written as one module, ``eco/uhd_logic.sv``, whose inputs are nets of the
+written as two modules, ``eco/uhd_logic.sv`` for the binarizer's front
+stage and ``eco/uhd_run_logic.sv`` for the coder's run, whose inputs are nets of the
 release 1.3 layout (flop outputs for the most part) and whose outputs take
-over the points that the patch changes. It is synthesized alone with the
+over the points that the patch changes. Each is synthesized alone with the
 block's library and bars against a virtual clock of 7.0 ns, with the
 division's enable load and the late prefetch start at its ports, and the
 twice-patched RTL is synthesized whole for sign-off's proof. The points,
@@ -3448,15 +3459,25 @@ read tag                    the D pin of the tag's member bit takes the address 
 division                    the D and enable pins of the remainder take a 15-bit
                             subtract of the 9-bit width shifted by up to 14; the step
                             counter starts at 14
+run against the step        the loads of release 1.3's compare of run bits 24:0 with 32
+                            move to a gate that adds bits 26:25, so the long-run and
+                            stall terms behind it follow
+run bits 26:25              next state from release 1.3's long-run and keep terms and
+                            bit 24's next state: a carry out of bit 24 while the run
+                            grows, a borrow while a long run leaves, cleared when a
+                            new group starts
 new flops                   bit 7 of the width, column, unit count and prefetch column,
-                            the prefetch's address form and remainder bits 14:13
+                            the prefetch's address form, remainder bits 14:13 and run
+                            bits 26:25
 =========================== ============================================================
 
 ``scripts/uhd_logic.py`` finds each point in the netlist of the start by
 simulation: every net's value over 16,384 random states of the flops is
 compared with release 1.3's function of the point, and a match must rest
 on the point's own registers alone, so that a rare control term cannot
-hide behind random states. Each point must match one net that no buffer or
+hide behind random states. The run's bits are drawn with random lengths,
+since a run of random bits is almost never within the step, and the
+record load is the enable of the record clock gate. Each point must match one net that no buffer or
 inverter of another match drives, and the script stops otherwise. The two
 load enables that the new flops share with their siblings (the slice load
 and the column load) are found as the nets that make each sibling's next
@@ -3495,7 +3516,8 @@ scan flops stitched into chains of their own clock. Every chain of a clock
 may grow to a common limit, the least that lets each new flop join after a
 chain flop within 150 um whose link to its successor has no buffer, and
 pairs are taken shortest link first. The ``clk`` chains grow to at most
-1,511 flops (release 1.3: 1,508), and the longest new link is 114 um. The
+1,511 flops (release 1.3: 1,508), and the longest new link is 114 um
+(run 023). The
 flag's flop of release 1.3 stays off scan. The layout step writes the chain
 report that the scan shift reads.
 
@@ -3512,15 +3534,18 @@ gives the next stronger master of its function to every added cell whose
 output slew passes 0.75 ns or whose setup slack is under 0.1 ns, and
 places and routes the patch again from the start with those masters. The
 rounds end when one changes nothing, at most six, and a cell over the
-limit with no stronger master stops them. The remainder's enable reaches
-15 flops and gets a buffer of its own. Hold needed no repair: the
-sign-off reads +0.048 ns at ff (release 1.3: +0.100 ns), the least on the
-new scan links, and the rounds add no hold cell.
+slew limit or under zero slack with no stronger master stops them. The
+remainder's enable reaches 15 flops and gets a buffer of its own. The run
+bits' carry and borrow are formed from the run's flops and the input's
+shift, not from bit 24's next state, which settles too late in the cycle
+(run 023). Hold needed no repair: the sign-off reads +0.049 ns at ff
+(release 1.3: +0.100 ns), the least on the new scan links, and the rounds
+add no hold cell.
 
 17.7 Results
 ------------
 
-The UHD ECO was built and signed off in run 021, whose results are set
+The UHD ECO was built and signed off in run 023, whose results are set
 against the targets of the change in the following table.
 
 =================================== ======================= =========================== ===========================
@@ -3528,29 +3553,34 @@ Target                              Limit                   75 MHz              
 =================================== ======================= =========================== ===========================
 sign-off verdict                    SIGNOFF PASS            SIGNOFF PASS, 30 checks     SIGNOFF PASS, 30 checks
 setup slack, ss, func / shift       0                       +0.739 / +0.739 ns          +0.227 / +0.739 ns
-hold slack, ff                      0                       +0.048 ns                   +0.048 ns
-derated setup / hold, own           0                       +0.751 / +0.084 ns          +0.224 / +0.084 ns
-power                               release 1.3 + 0.5 mW    95.25 mW (95.72)            106.27 mW (106.73)
-clock insertion, skew, own report   start + 10 ps           3.461, 0.652 ns (3.453,     3.461, 0.652 ns, open
-                                                            0.644), open
-trunk rule                          no segment off          none off
-routed netlist proof                twice-patched RTL       equivalent; swapped copy not equivalent
-benches on the routed netlist       pass                    18 of 18 from a random start
-UHD bins a cycle                    1.5                     1.908 (RTL and routed netlist)
-scan shift                          every chain             8 of 8, chains 1,505 to 1,511
-cells added, removed, resized       -                       404, 213, 0 (start cells); 9 added cells
-                                                            sized in the rounds
-decap                               -                       204,805 cells, 8.592 nF (start: 204,724, 8.597)
+hold slack, ff                      0                       +0.049 ns                   +0.049 ns
+derated setup / hold, own           0                       +0.753 / +0.084 ns          +0.226 / +0.084 ns
+power                               release 1.3 + 0.5 mW    95.27 mW (95.72)            106.28 mW (106.73)
+clock insertion, skew, own report   start + 10 ps           3.458, 0.650 ns, open       3.458, 0.650 ns, open
+                                                            (start: 3.443, 0.634 ns)
+trunk rule                          no segment off          none off                    none off
+routed netlist proof                twice-patched RTL       equivalent; swapped copy    the same
+                                                            not equivalent
+benches on the routed netlist       pass                    18 of 18 from a random      the same
+                                                            start
+UHD bins a cycle                    1.5                     1.908 (RTL and routed       the same
+                                                            netlist)
+run of 2^25 bits and more           written whole           9 of 9 unit runs on the     the same
+                                                            twice-patched RTL
+scan shift                          every chain             8 of 8, chains 1,505 to     the same
+                                                            1,511
+cells added, removed, resized       -                       438, 213, 0 (start cells);  the same
+                                                            11 added cells sized in
+                                                            the rounds
 static IR drop                      3% per rail             0.127%                      0.142%
-DRC, LVS, antenna, routing          clean                   clean
+DRC, LVS, antenna, routing          clean                   clean                       clean
 =================================== ======================= =========================== ===========================
 
 The clock report's latest sink lies under the top-line write-data gate,
-which the ECO leaves alone. New wires beside that gate's leaf net add
-5.4 fF to it (76.0 to 81.5 fF), and the sink arrives 18 ps later than in
-release 1.3. Two attempts to hold new wires a track away from untouched
-clock wires near the new cells did not route, and the target stays open
-(``signoff/pending``).
+which the ECO leaves alone, and arrives 15 ps later than in release 1.3,
+since new wires run beside that gate's leaf net. Two attempts to hold new
+wires a track away from untouched clock wires near the new cells did not
+route (run 021), and the target stays open (``signoff/pending``).
 
 17.8 Layout
 -----------
@@ -3558,6 +3588,6 @@ clock wires near the new cells did not route, and the target stays open
 .. image:: images/uhd.png
    :width: 600
 
-The picture shows the routed UHD layout of run 021, written by ``make
-uhd-picture``: the 404 added cells in white over the cells colored by unit,
-in the binarizer's front stage.
+The picture shows the routed UHD layout of run 023, written by ``make
+uhd-picture``: the 438 added cells in white over the cells colored by unit,
+in the binarizer's front stage and beside the coder's resolve stage.

@@ -194,8 +194,10 @@ The tool of each step is given in ``tools/README.rst``.
 The second ECO lets the block code 3840x2160 frame pictures (specification,
 section 17). Its RTL change is ``uhd.patch``, which make applies to a copy of
 the RTL after ``error_seen.patch`` (``build/uhd/rtl``). The logic that the
-layout ECO adds is ``uhd_logic.sv``: its inputs are nets of the release 1.3
-layout and its outputs take over the points that the patch changes. The
+layout ECO adds is ``uhd_logic.sv`` for the binarizer's front stage and
+``uhd_run_logic.sv`` for the coder's run: their inputs are nets of the
+release 1.3 layout and their outputs take over the points that the patch
+changes. The
 layout steps are in ``flow/uhd_eco.tcl``, and the targets from ``make
 uhd-synth`` to ``make uhd-handoff`` are listed in the Makefile; ``make
 uhd-steps`` runs them in order on the flag ECO of the same checkout, and

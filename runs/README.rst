@@ -35,6 +35,7 @@ Run   Stage reached   WNS     TNS    Hold   Overflow   DRC       Area (um2)
 020   sign-off        +0.636  0      +0.082 0          0         2,536,188
 021   sign-off, UHD   +0.227  0      +0.048 n/a        0         2,546,606
 022   stopped, disk   n/a     n/a    n/a    n/a        n/a       n/a
+023   sign-off, UHD   +0.227  0      +0.049 n/a        0         2,546,899
 ===== =============== ======= ====== ====== ========== ========= ============
 
 Area is the instances' area (cells and macros) in run 001, and cell area after
@@ -90,3 +91,6 @@ routed incrementally without a global route of the whole block, and its
 area is the sign-off command's cell area plus macro area.
 Run 022 is the first release run of release 1.5, which stopped when the
 disk filled after 97 minutes; its steps until then passed.
+Run 023 rebuilds the UHD ECO with the coder's run in 27 bits and signs it
+off at both grades in the working tree; its row is the 83 MHz
+configuration's, with the same measures as run 021's.

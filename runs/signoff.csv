@@ -28,19 +28,19 @@ lyssa_cabac-eco,synth_cells,41683
 lyssa_cabac-eco,timed_endpoints,48351
 lyssa_cabac-eco,wire_length_um,3.88945e+06
 lyssa_cabac-uhd,bench_bins_per_cycle,1.919
-lyssa_cabac-uhd,cell_area_um2,620481
+lyssa_cabac-uhd,cell_area_um2,620774
 lyssa_cabac-uhd,core_area_um2,5.62575e+06
 lyssa_cabac-uhd,die_area_um2,5.72859e+06
 lyssa_cabac-uhd,excepted_endpoints,8
 lyssa_cabac-uhd,exceptions,10
-lyssa_cabac-uhd,hold_slack_ns,0.048163
+lyssa_cabac-uhd,hold_slack_ns,0.048539
 lyssa_cabac-uhd,max_delays_ns,5
 lyssa_cabac-uhd,period_ns,13.333
-lyssa_cabac-uhd,power_mw,95.2547
-lyssa_cabac-uhd,setup_slack_ns,0.738706
-lyssa_cabac-uhd,synth_cells,41638
-lyssa_cabac-uhd,timed_endpoints,48390
-lyssa_cabac-uhd,wire_length_um,3.90042e+06
+lyssa_cabac-uhd,power_mw,95.268
+lyssa_cabac-uhd,setup_slack_ns,0.738664
+lyssa_cabac-uhd,synth_cells,41591
+lyssa_cabac-uhd,timed_endpoints,48400
+lyssa_cabac-uhd,wire_length_um,3.90191e+06
 lyssa_cabac_83mhz,bench_bins_per_cycle,1.919
 lyssa_cabac_83mhz,cell_area_um2,619291
 lyssa_cabac_83mhz,core_area_um2,5.62575e+06
@@ -70,19 +70,19 @@ lyssa_cabac_83mhz-eco,synth_cells,41683
 lyssa_cabac_83mhz-eco,timed_endpoints,48351
 lyssa_cabac_83mhz-eco,wire_length_um,3.88945e+06
 lyssa_cabac_83mhz-uhd,bench_bins_per_cycle,1.919
-lyssa_cabac_83mhz-uhd,cell_area_um2,620481
+lyssa_cabac_83mhz-uhd,cell_area_um2,620774
 lyssa_cabac_83mhz-uhd,core_area_um2,5.62575e+06
 lyssa_cabac_83mhz-uhd,die_area_um2,5.72859e+06
 lyssa_cabac_83mhz-uhd,excepted_endpoints,8
 lyssa_cabac_83mhz-uhd,exceptions,10
-lyssa_cabac_83mhz-uhd,hold_slack_ns,0.048163
+lyssa_cabac_83mhz-uhd,hold_slack_ns,0.048539
 lyssa_cabac_83mhz-uhd,max_delays_ns,5
 lyssa_cabac_83mhz-uhd,period_ns,12
-lyssa_cabac_83mhz-uhd,power_mw,106.268
-lyssa_cabac_83mhz-uhd,setup_slack_ns,0.226682
-lyssa_cabac_83mhz-uhd,synth_cells,41638
-lyssa_cabac_83mhz-uhd,timed_endpoints,48390
-lyssa_cabac_83mhz-uhd,wire_length_um,3.90042e+06
+lyssa_cabac_83mhz-uhd,power_mw,106.283
+lyssa_cabac_83mhz-uhd,setup_slack_ns,0.226602
+lyssa_cabac_83mhz-uhd,synth_cells,41591
+lyssa_cabac_83mhz-uhd,timed_endpoints,48400
+lyssa_cabac_83mhz-uhd,wire_length_um,3.90191e+06
 lyssa_cabac_compact,bench_bins_per_cycle,1.919
 lyssa_cabac_compact,cell_area_um2,610063
 lyssa_cabac_compact,core_area_um2,4.09957e+06
