@@ -168,3 +168,11 @@ passed, 0 failed in 12 min 9 s, with a sign-off run beside it.
 The 2^25-bit runs were simulated on the RTL alone; on the routed netlist
 the proof stands for them, since a run of 33 million bits through the
 whole block's gates was not simulated.
+
+The unit bench drives the fields that the stage should ignore (raw data
+beyond its count, chunk bits above the carry, the fields of kinds other
+than BINS) as zero, holds ``scan_en`` low, resets only at the start, and
+does not reach the run's own wrap at 2^27, which lies above the largest
+slice. Specification 2.4.3 gives the low stage's chunk as a sum but no
+table of the chunk's fields, kinds and flush, so the bench takes them from
+the sum and from 2.4.2.
