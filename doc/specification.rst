@@ -3462,10 +3462,11 @@ division                    the D and enable pins of the remainder take a 15-bit
 run against the step        the loads of release 1.3's compare of run bits 24:0 with 32
                             move to a gate that adds bits 26:25, so the long-run and
                             stall terms behind it follow
-run bits 26:25              next state from release 1.3's long-run and keep terms and
-                            bit 24's next state: a carry out of bit 24 while the run
-                            grows, a borrow while a long run leaves, cleared when a
-                            new group starts
+run bits 26:25              count up on a carry out of bit 24 as the run grows (bits
+                            24:5 all 1 and bits 4:0 plus the shift over 31), down on
+                            a borrow as a long run leaves (bits 24:5 all 0), and
+                            clear when a new group starts, on a record load of bins
+                            with release 1.3's long-run and keep terms
 new flops                   bit 7 of the width, column, unit count and prefetch column,
                             the prefetch's address form, remainder bits 14:13 and run
                             bits 26:25
