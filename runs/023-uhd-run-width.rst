@@ -14,8 +14,8 @@ million. Given a run of 2^25 + 10 ones, the resolve stage wrote the group's
 the layout ECO, rebuilds the UHD layout on the release 1.3 layout of this
 checkout, and signs it off at both grades. The build files are those of
 commit 3e2d351 and the layout steps ran at eight threads. It is not a
-release run: a clean-clone ``make signoff`` of all seven levels was started
-beside the documents and is recorded apart.
+release run: ``make signoff`` of all seven levels from a clean clone of the
+same commit is run 024.
 
 1 Function
 ==========

@@ -36,6 +36,7 @@ Run   Stage reached   WNS     TNS    Hold   Overflow   DRC       Area (um2)
 021   sign-off, UHD   +0.227  0      +0.048 n/a        0         2,546,606
 022   stopped, disk   n/a     n/a    n/a    n/a        n/a       n/a
 023   sign-off, UHD   +0.227  0      +0.049 n/a        0         2,546,899
+024   sign-off        +0.227  0      +0.049 n/a        0         2,546,899
 ===== =============== ======= ====== ====== ========== ========= ============
 
 Area is the instances' area (cells and macros) in run 001, and cell area after
@@ -94,3 +95,7 @@ disk filled after 97 minutes; its steps until then passed.
 Run 023 rebuilds the UHD ECO with the coder's run in 27 bits and signs it
 off at both grades in the working tree; its row is the 83 MHz
 configuration's, with the same measures as run 021's.
+Run 024 is the release run of release 1.5: ``make signoff`` of all seven
+levels from a clean clone of commit 3e2d351. Its row is the UHD ECO's at
+83 MHz, equal to run 023's; the other levels' figures equal those of
+runs 016, 017 and 020.
