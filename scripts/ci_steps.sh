@@ -87,4 +87,12 @@ if [ "$failed" -gt 0 ]; then
   echo "failed steps: $(grep -h '^FAIL' build/ci/*.results | cut -d' ' -f2 | tr '\n' ' ')"
 fi
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 25 ]
+
+# Every step above reports once: views 1, rtl 14 (three checks, eight unit
+# benches, three bench runs), block 4, compact 3, uhd 4. A lane that stops
+# before its last step leaves the count short, and the run fails.
+expected=26
+if [ "$((passed + failed))" -ne "$expected" ]; then
+  echo "ci: $((passed + failed)) steps reported, $expected expected"
+fi
+[ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
