@@ -159,8 +159,13 @@ nets rerouted (frozen check)      864             864             789
 cell area                         620,774 um2     620,774 um2     620,481 um2
 ================================= =============== =============== ===============
 
-``.ci/run`` on a clean clone of commit 3e2d351 with an empty HOME gave 26
-passed, 0 failed in 12 min 9 s, with a sign-off run beside it.
+``.ci/run`` on a clean clone of commit 3e2d351 with an empty HOME printed 26
+passed, 0 failed in 12 min 9 s, with a sign-off run beside it, and exited
+with status 2: the count at the end of ``scripts/ci_steps.sh`` still asked
+for 25 passes, one fewer than the steps once ``make uhd-unit`` had joined
+them. Commit 01412f6 sets the count to 26 and prints a short or long count;
+``.ci/run`` on a clean clone of 01412f6 with an empty HOME passed 26 of 26
+steps and exited 0 in 11 min 59 s.
 
 6 Not run
 =========
