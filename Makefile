@@ -184,7 +184,7 @@ $(BUILD)/reports/place_timing.rpt: $(PLACED_DEF) scripts/report_timing.tcl $(FUN
 # ===========================================================================
 
 CTS_HOOKS   := flow/cts_trunk.tcl flow/cts_repair.tcl flow/place.tcl
-ROUTE_HOOKS := flow/route.tcl flow/antennas.tcl flow/decap.tcl flow/trunk_repair.tcl scripts/check_trunk.py scripts/nets_near.py
+ROUTE_HOOKS := flow/route.tcl flow/antennas.tcl flow/decap.tcl flow/clock_repair.tcl flow/trunk_repair.tcl scripts/check_trunk.py scripts/nets_near.py
 
 CTS_DEF   := $(BUILD)/$(TOP)_cts.def
 FINAL_DEF := $(BUILD)/$(TOP)_final.def
@@ -203,7 +203,7 @@ $(STAMPS)/route.sum: FORCE
 
 LATE_INPUTS := $(FLOW_INPUTS) $(STAMPS)/cts.sum $(STAMPS)/route.sum
 
-.PHONY: cts route gds check-trunk clock-report derated-timing sram-margin
+.PHONY: cts route gds check-trunk clock-report clock-slew derated-timing sram-margin
 
 cts: $(LATE_INPUTS)
 	$(LATE_FLOW) cts
@@ -263,6 +263,53 @@ derated-timing:
 	  $(OPEN_TOOL) scripts/derated_timing.tcl 2>&1 \
 	  | tee $(CHECK_REPORTS)/derated_shift.rpt || status=1; \
 	exit $$status
+
+# Slew of every clock-network pin against the SDC's clock limit, in each
+# mode at each grade and at each corner, one session each; any pin over
+# fails the target.
+CLOCK_SLEW_CORNERS := slow typical fast
+
+clock-slew:
+	mkdir -p $(CHECK_REPORTS)
+	status=0; \
+	for pair in $(foreach grade,$(GRADES),func_$(grade):$(FUNC_SDC_$(grade))) shift:$(SHIFT_SDC); do \
+	  mode=$${pair%%:*}; sdc=$${pair#*:}; \
+	  for corner in $(CLOCK_SLEW_CORNERS); do \
+	    LYSSA_DEF=$(CHECK_DEF) LYSSA_MODE=$${mode%%_*} LYSSA_SDC=$${sdc} LYSSA_CORNER=$${corner} \
+	      LYSSA_SPEF=$(CHECK_REPORTS)/clock_slew_$${mode}_$${corner}.spef \
+	      $(OPEN_TOOL) scripts/clock_slew.tcl > $(CHECK_REPORTS)/clock_slew_$${mode}_$${corner}.rpt 2>&1 || status=1; \
+	    grep -E '^(clock_slew|OVER|FAIL|Error)' $(CHECK_REPORTS)/clock_slew_$${mode}_$${corner}.rpt \
+	      | grep -v 'clock_slew: pass' | sed "s/^/$${mode} $${corner}: /" | head -n 12; \
+	    grep -q '^clock_slew: pass' $(CHECK_REPORTS)/clock_slew_$${mode}_$${corner}.rpt || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# The same check on two spoilt copies of the 83 MHz SDC, each of which
+# must fail on the routed layout: one whose common body sets the clock
+# limit to 0.45 ns, under the layout's worst clock pin, and one without
+# the clock limit line.
+SLEW_NEGATIVE := $(BUILD)/reports/clock_slew_negative
+
+.PHONY: clock-slew-negative
+clock-slew-negative:
+	rm -rf $(SLEW_NEGATIVE)
+	mkdir -p $(SLEW_NEGATIVE)/tight $(SLEW_NEGATIVE)/none
+	cp $(FUNC_SDC_83mhz) $(SDC_COMMON) $(SLEW_NEGATIVE)/tight/
+	cp $(FUNC_SDC_83mhz) $(SDC_COMMON) $(SLEW_NEGATIVE)/none/
+	sed -i 's/^set_max_transition -clock_path 0.5 /set_max_transition -clock_path 0.45 /' \
+	  $(SLEW_NEGATIVE)/tight/$(notdir $(SDC_COMMON))
+	grep -q '^set_max_transition -clock_path 0.45 ' $(SLEW_NEGATIVE)/tight/$(notdir $(SDC_COMMON))
+	sed -i '/set_max_transition -clock_path/d' $(SLEW_NEGATIVE)/none/$(notdir $(SDC_COMMON))
+	! grep -q 'clock_path' $(SLEW_NEGATIVE)/none/$(notdir $(SDC_COMMON))
+	for copy in tight none; do \
+	  LYSSA_DEF=$(FINAL_DEF) LYSSA_MODE=func LYSSA_SDC=$(SLEW_NEGATIVE)/$$copy/$(notdir $(FUNC_SDC_83mhz)) \
+	    LYSSA_CORNER=slow LYSSA_SPEF=$(SLEW_NEGATIVE)/$$copy/clock.spef $(OPEN_TOOL) scripts/clock_slew.tcl \
+	    > $(SLEW_NEGATIVE)/$$copy.rpt 2>&1 && { echo "clock-slew-negative: the $$copy copy passed"; exit 1; }; \
+	  grep -E '^(OVER|FAIL)' $(SLEW_NEGATIVE)/$$copy.rpt | head -n 4; \
+	done
+	grep -q '^OVER ' $(SLEW_NEGATIVE)/tight.rpt
+	grep -q 'sets the clock limit 0 times' $(SLEW_NEGATIVE)/none.rpt
 
 # How far the SRAM macros may slow before a path fails, against the kit's
 # own typical to slow ratios, at each grade. The margins are figures, so the
@@ -600,7 +647,7 @@ uhd-post: uhd-prep
 # the base's and the floorplan check's spoilt copies.
 SIGNOFF_TOMLS_base    := signoff/$(TOP).toml signoff/$(TOP)_83mhz.toml
 SIGNOFF_TOMLS_compact := signoff/$(TOP)_compact.toml
-LAYOUT_CHECKS_base    :=
+LAYOUT_CHECKS_base    := clock-slew-negative
 LAYOUT_CHECKS_compact := routed-bench eco-reach-placed eco-reach-routed hold-classes-compact check-floorplan-negative
 
 .PHONY: layout-signoff layout-checks
@@ -614,19 +661,19 @@ layout-signoff:
 
 layout-checks:
 	status=0; \
-	for target in check-floorplan check-trunk clock-report derated-timing sram-margin handoff handoff-check \
+	for target in check-floorplan check-trunk clock-report clock-slew derated-timing sram-margin handoff handoff-check \
 	  equivalence-routed four-state $(LAYOUT_CHECKS_$(LAYOUT)); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(FINAL_DEF) || status=1; \
 	exit $$status
 
-# The released base must come out bit for bit as in run 016: its routed DEF
+# The released base must come out bit for bit as in run 025: its routed DEF
 # and database are compared with the sums of that run.
 BASE_BUILD   := build/flow
 BASE_RESULTS := $(abspath $(BASE_BUILD))/orfs/results/sky130hd/$(TOP)/base
-BASE_DEF_MD5 := 55f1540bb408d7d795d6d80fb7deb05a
-BASE_ODB_MD5 := 025f1c8137fcb0e12e822e9b866ebb2b
+BASE_DEF_MD5 := 42548110f1c91b445aa6b03f09175dd9
+BASE_ODB_MD5 := 17b179406d46fbba189a5f85db7c5429
 
 COMPACT_BUILD   := build/compact
 COMPACT_DEF_MD5 := fdd4f640aed95ee9144a14aab0fd0eaa
@@ -776,7 +823,7 @@ eco-signoff:
 # both grades from the derated timing's parasitics
 eco-checks:
 	status=0; \
-	for target in check-trunk clock-report derated-timing; do \
+	for target in check-trunk clock-report clock-slew derated-timing; do \
 	  $(MAKE) --no-print-directory $$target CHECK_DEF=$(ECO_DEF) CHECK_REPORTS=$(ECO_REPORTS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(ECO_DEF) SCAN_WORK=$(ECO)/scan_shift || status=1; \
@@ -970,8 +1017,8 @@ UHD_REPORTS    := $(UHD)/reports
 UHD_HANDOFF    := $(UHD)/handoff
 UHD_WORK       := $(abspath $(UHD)/orfs)
 UHD_RESULTS    := $(UHD_WORK)/results/sky130hd/$(TOP)/uhd
-START_DEF_MD5  := 13d7a3fdce6b67b52130ebc186a17702
-START_ODB_MD5  := 288b0756dd525279c218a6a6a581bb61
+START_DEF_MD5  := 3340017d98fc3526a43b7d10d59bc0e6
+START_ODB_MD5  := 13e4aa5ee1eee6c1313f3b45cdda6dbe
 LIBERTY_SLOW   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 CELL_LEF       := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
@@ -1126,7 +1173,7 @@ uhd-signoff:
 # twice-patched RTL
 uhd-checks:
 	status=0; \
-	for target in check-trunk clock-report derated-timing; do \
+	for target in check-trunk clock-report clock-slew derated-timing; do \
 	  $(MAKE) --no-print-directory $$target CHECK_DEF=$(UHD_DEF) CHECK_REPORTS=$(UHD_REPORTS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(UHD_DEF) SCAN_REPORT=$(UHD_LAYOUT)/scan_chains.rpt \

@@ -101,3 +101,7 @@ export LYSSA_SKEW_WINDOW = 0.55
 # A clock gate still this late (ns) after its branch is upsized moves onto
 # its tap's own net
 export LYSSA_GATE_HOIST = 0.5
+
+# The derivative keeps the trunk repair alone after detailed routing: its
+# clock pins are within the SDC's clock limit as built (make clock-slew).
+export POST_DETAIL_ROUTE_TCL = $(FLOW_HOOKS)/trunk_repair.tcl

@@ -160,5 +160,13 @@ export PRE_DETAIL_ROUTE_TCL  = $(FLOW_HOOKS)/decap.tcl
 export LYSSA_DECAP_CELLS     = decap_12 decap_8 decap_6 decap_4 decap_3
 export LYSSA_DECAP_NEAR      = 20
 export LYSSA_DECAP_RESERVE   = 4
-export POST_DETAIL_ROUTE_TCL = $(FLOW_HOOKS)/trunk_repair.tcl
+# After detailed routing, clock drivers whose extracted slew at the slow
+# corner passes LYSSA_CLOCK_SLEW (the SDC's clock limit is 0.5 ns) take a
+# stronger master, with delay cells ahead where their flops come early;
+# the trunk repair follows.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_HOOKS)/clock_repair.tcl
+export LYSSA_CLOCK_SLEW      = 0.45
+export LYSSA_CLOCK_SPLIT     = 300
+export LYSSA_CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 \
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
 export LYSSA_DIODE           = sky130_fd_sc_hd__diode_2

@@ -4,8 +4,9 @@
 
 # kit rules of each timing corner
 set lyssa_corner_rules {
-  slow max
-  fast min
+  slow    max
+  typical nom
+  fast    min
 }
 
 # The parasitics file of a corner, named for its rules beside the given

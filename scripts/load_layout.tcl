@@ -9,8 +9,9 @@ set lyssa_macros {
 }
 
 set lyssa_corner_libs {
-  slow sky130_fd_sc_hd__ss_100C_1v60.lib
-  fast sky130_fd_sc_hd__ff_n40C_1v95.lib
+  slow    sky130_fd_sc_hd__ss_100C_1v60.lib
+  typical sky130_fd_sc_hd__tt_025C_1v80.lib
+  fast    sky130_fd_sc_hd__ff_n40C_1v95.lib
 }
 
 proc load_layout {def {corners {slow fast}}} {
