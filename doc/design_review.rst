@@ -31,7 +31,10 @@ from the plan of release 1.5, the UHD ECO: N1 to N7 are the findings of its
 review (there is no N4), N8 to N12 its minor findings, N13 to N18 the cases that its plan
 had to answer, N19 a weakness found while the ECO was built, and N20 and N21
 a fault found in the release 1.5 RTL after run 021 and a weakness of the
-sizing rounds found while it was mended.
+sizing rounds found while it was mended, and P1 to P3 from release 1.6:
+P1 a fault found in the released layouts after release 1.5, P2 the
+weakness of the sign-off command behind it, and P3 a weakness of the
+first repair tried.
 
 .. list-table::
    :header-rows: 1
@@ -794,3 +797,38 @@ sizing rounds found while it was mended.
        rounds now stop on such a cell and write its path. A copy with one
        added cell at its strongest master, timed at 10.5 ns, stopped them.
      - ``make uhd-rounds``, run 023
+   * - P1
+     - The base of releases 1.2 to 1.5, and every level built on it, had
+       15 clock pins over the SDC's clock limit of 0.5 ns at ss_100C_1v60
+       in both modes, up to 0.568 ns at ``clk_tap_5/A``: the clkbuf_8 end
+       buffers ahead of taps 0 and 5 drove about 850 um of trunk wire, and
+       two first-level nets of tap 0 carried SRAM clock copies 325 and
+       827 um away. The tree hooks had sized them on placement estimates.
+     - serious
+     - A clock repair after detailed routing holds every clock pin under
+       0.45 ns with the routed wires: stronger drivers, delay cells that
+       keep each driver's flops at their mean arrival, and copies of tree
+       drivers for far loads (specification 18.2). Worst clock pin 0.472
+       ns at the slow corner on the base.
+     - ``make clock-slew`` on all four layouts, runs 025 and 026
+   * - P2
+     - The sign-off command's electrical check holds clock pins to the
+       limits file's 1.0 ns and Liberty's limits, not to the SDC's
+       ``set_max_transition -clock_path 0.5``, and passed the 15 pins;
+       version 1.6d passed them too (run 026).
+     - serious
+     - ``make clock-slew`` checks every pin of the clock network against
+       the SDC's clock limit in each mode, grade and corner, and fails on
+       a copy of the SDC with a 0.45 ns limit or without the line; the gap
+       is a ``tool:`` row of ``signoff/pending``.
+     - ``make clock-slew-negative``, runs 025 and 026
+   * - P3
+     - Sizing alone gave tap 0's first-level inverter behind the 827 um
+       SRAM copy a clkinv_16, whose falling edge is slower than the
+       inv_16's: its 116 flops came 0.19 ns later and the input hold slack
+       at ``syn_data[63]`` fell from +0.100 to +0.048 ns.
+     - moderate
+     - Far loads move to copies of their drivers first, and the master is
+       chosen by the mean arrival of the driver's flops as well as its
+       slew; every mean stays within 0.052 ns.
+     - sign-off slack, run 025

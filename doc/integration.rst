@@ -557,3 +557,39 @@ Patterns come from the routed netlist of release 1.5
 report (``build/uhd/layout/scan_chains.rpt``); those of release 1.3 no
 longer fit, since four chains are longer. The ERROR_SEEN flop stays off
 scan as in release 1.3 (section 11.3).
+
+14 Release 1.6: clock pins within the SDC's clock limit
+=======================================================
+
+Release 1.6 holds every clock pin of the block, its flag ECO and its UHD
+ECO under the SDC's clock limit of 0.5 ns at every corner; releases 1.2 to
+1.5 had 15 clock pins at up to 0.568 ns at the slow corner (specification,
+section 18). Function, RTL, register map, outline, pins, pin order,
+supplies, clocks, grades, scan chains and the compact derivative of
+release 1.4 stay as they were. What changes for the chip is listed in the
+following table.
+
+=========================== ================================================================
+Item                        Release 1.6
+=========================== ================================================================
+base layers                 14 clock cells added (five copies of first-level tree drivers
+                            beside them and nine delay cells), eight clock cells given
+                            another master and 24 decap cells taken out, on the clock
+                            nets of taps 0, 2, 3 and 5 and bank taps 1, 3 and 4; every
+                            other cell keeps its place and master
+flag and UHD ECOs           the same scripts on the new base: the flag ECO stays a
+                            metal-only change of the base it is built on, with the same
+                            spare cells and nets; the UHD ECO adds and removes the same
+                            cells
+clock slew                  worst clock pin 0.472 ns at the slow corner (runs 025 and 026)
+clock insertion and skew    3.453 and 0.645 ns on the base (release 1.2: 3.443 and
+                            0.634 ns); port budgets count from the mean arrival as before
+views                       GDS, netlist, SPEF and timing models written again from the
+                            new layouts by ``make handoff``, ``make eco-handoff`` and
+                            ``make uhd-handoff``; LEF, pin order and SDCs unchanged
+=========================== ================================================================
+
+A chip that keeps the base layers of release 1.2 keeps the 15 misses.
+Scan chains, their order and their lengths are those of release 1.5, and
+the new clock cells are not on any chain; patterns are still taken from
+the routed netlist of the level that the chip uses.

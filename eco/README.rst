@@ -7,8 +7,11 @@ Lyssa-CABAC ECO: CONFIG Error Flag
 =====================================
 
 The ECO adds a sticky error flag to the CONFIG register of ``lyssa_cabac``.
-It is built on release 1.2 of the block, whose base layers carry clusters of
-spare cells, and it changes only metal and via layers there. The frozen RTL in
+It was built on release 1.2 of the block, whose base layers carry clusters of
+spare cells, and it changes only metal and via layers there. Since release
+1.6 the same script runs on the base with the clock repair after routing
+(specification, section 18), whose spare cells are those of release 1.2; it
+takes the same seven spares and changes the same 16 nets. The frozen RTL in
 ``rtl/`` stays as it is. The change is the patch ``error_seen.patch``, which
 the build applies to a copy of the RTL in ``build/eco/rtl``.
 
