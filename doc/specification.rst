@@ -1303,6 +1303,12 @@ repair met every end by sizing in its first step and then still added about
 global routing likewise takes sizes and pin swaps alone for setup: with
 every move allowed it added 512 buffers on paths that met.
 
+Since release 1.6 a clock repair follows detailed routing, before the
+trunk repair: it holds every clock pin under 0.45 ns at the slow corner
+with the routed wires, by stronger drivers, delay cells that keep each
+driver's flops at their mean arrival, and copies of tree drivers for far
+loads (section 18.2).
+
 7.5 Targets and results
 -----------------------
 
@@ -1322,7 +1328,8 @@ Target                             Value                           Routed
 Insertion delay, slow              3.5 ns at most                  3.433 ns
 Skew across both clocks, slow      0.7 ns at most                  0.655 ns (0.674 ns by the
                                                                    sign-off command)
-Clock transition                   0.5 ns at every corner (SDC)    met (sign-off electrical)
+Clock transition                   0.5 ns at every corner (SDC)    0.472 ns, ss (make clock-slew,
+                                                                   runs 025, 026; section 18)
 Clock pin slew, typical            150 ps at most                  113.6 ps (sign-off clocks)
 Port path registers                within 3% of the period or      0.176 ns (sign-off clocks)
                                    500 ps of the mean arrival
@@ -1358,7 +1365,11 @@ with no tap and 61 segments off the rule. ``make clock-report`` extracts the rou
 the insertion and skew targets. ``make derated-timing`` times setup and hold
 in both modes at both corners, setup with the SDC's late derate of 1.113
 (5% OCV and 6% aging) and hold with a late derate of 1.0815 (5% OCV and 3%
-aging) on the cells of the clock network.
+aging) on the cells of the clock network. ``make clock-slew`` extracts the
+routed layout at the slow, typical and fast corners with the kit's max,
+nominal and min rules and holds every pin of the clock network to the SDC's
+clock limit, in each mode at each grade, one session each; ``make
+clock-slew-negative`` shows it failing (section 18.3).
 
 8 Power grid
 ============
@@ -2812,6 +2823,10 @@ tie, decap, diode or fill cell was added, moved or resized, and no base cell
 was resized. 16 nets differ, nine changed and seven new, each of them in the
 layout script's list of touched nets.
 
+Since release 1.6 the same script runs on the base with the clock repair
+of section 18, whose DEF MD5 is 42548110f1c91b445aa6b03f09175dd9 (run
+025); it takes the same spare cells and changes the same 16 nets there.
+
 15.2 Mapping
 ------------
 
@@ -3353,7 +3368,10 @@ throughput target and the memories stay as they are. The change is a
 functional ECO on the routed layout of release 1.3, signed off as
 ``lyssa_cabac-uhd`` at 75 MHz and ``lyssa_cabac_83mhz-uhd`` at 83 MHz. The
 released layouts (the base, its flag ECO and the compact derivative) are
-built and signed off beside it unchanged.
+built and signed off beside it unchanged. Since release 1.6 the same steps
+run on the flag ECO of the base with the clock repair (section 18.4), and
+the figures of this section are those of runs 021 and 023 on release 1.3's
+layout unless section 18.5 gives them again.
 
 17.1 Function
 -------------
@@ -3592,3 +3610,144 @@ route (run 021), and the target stays open (``signoff/pending``).
 The picture shows the routed UHD layout of run 023, written by ``make
 uhd-picture``: the 438 added cells in white over the cells colored by unit,
 in the binarizer's front stage and beside the coder's resolve stage.
+
+18 Release 1.6: clock pins within the SDC's clock limit
+=======================================================
+
+Release 1.6 holds every pin of the clock network of the block, its flag
+ECO and its UHD ECO under the SDC's clock limit of 0.5 ns at every corner
+(section 9.1), which release 1.2's base broke at 15 pins at the slow
+corner. The function, the RTL, the outline, the pins and the derivative
+of release 1.4 are unchanged.
+
+18.1 Misses
+-----------
+
+Read with the kit's max rules at ss_100C_1v60, the routed base of releases
+1.2 to 1.5 had 15 clock pins over 0.5 ns in both modes, on four nets: the
+nets of the clkbuf_8 end buffers ahead of taps 0 and 5 (0.524 and 0.568 ns
+at the tap), which stand beside the trunk stage that feeds the tap and
+drive about 850 um of trunk wire each (section 7.3), and two first-level
+tree nets of tap 0 (0.502 and 0.528 ns at their leaves), each loaded by an
+SRAM clock copy 827 and 325 um away (section 7.1). The tree hooks size on
+placement estimates, and the routed wires of these nets came out heavier.
+The sign-off command's electrical check holds clock pins to the 1.0 ns of
+the limits file and to Liberty's limits, not to the SDC's clock limit, and
+passed them; its version 1.6d, run on a rebuild of release 1.5's base,
+still held every pin to 1 ns and passed (run 026). ``make clock-slew``
+stands in for it (``signoff/pending``).
+The flag ECO of release 1.3 and the UHD ECO of release 1.5 kept every one
+of the misses, since they leave the clock network's base cells in place.
+
+18.2 Repair
+-----------
+
+``flow/clock_repair.tcl`` runs after detailed routing with the wires
+extracted by the kit's max rules for the slow corner. Each pass takes the
+drivers of every clock net with a pin over ``LYSSA_CLOCK_SLEW`` (0.45 ns),
+deepest first, so that a driver nearer the root is measured with the
+changes behind it in place:
+
+- A load more than ``LYSSA_CLOCK_SPLIT`` (300 um) from a tree driver that
+  has other loads moves onto a copy of the driver beside it, fed from the
+  same net. The copies are routed and the wires extracted again before any
+  master is chosen. Trunk and tap cells, which are under dont_touch, keep
+  their loads, so that the trunk still ends at its taps.
+- Each driver and copy takes the master of its own function, at least as
+  strong, alone or behind one delay cell, that keeps its net under the
+  target and brings the mean late arrival of its flops and SRAM pins
+  nearest its value before the pass. A stronger driver brings its flops
+  earlier, and the delay cell (a clkbuf_1 to clkbuf_8 or a clkdlybuf4s15,
+  s25 or s50) goes in only where no master alone comes within the balance
+  tolerance of 0.04 ns and it brings the mean nearer.
+- Changed and added cells take free sites and decap sites nearest where
+  they stood, and the decaps there are taken out.
+
+The nets of every changed cell are routed again. Passes go on while a pin
+is over the target, at most three; a driver that no master brings under
+the target keeps the master of least slew and is not taken again. The
+repair fails if a pin is over 0.5 ns at the end. The layout tool's
+extraction reads the end buffers' wide trunk wires about 16% heavier than
+the open extractor of ``make clock-slew`` (0.636 against 0.568 ns at tap 5)
+and some tree nets lighter (0.475 against 0.502 ns at tap 0's leaves), so
+the target keeps a margin under the limit for both readings.
+
+On the base the first pass found 40 pins over the target on 11 nets. It
+moved five SRAM clock copies onto copies of their first-level drivers,
+gave the end buffers of taps 0 and 5 and of bank taps 1, 3 and 4 a buf_12
+or clkbuf_16 behind a clkbuf_1 to clkbuf_8, and resized three tree drivers;
+the second pass found tap 0's own clkinv_16 the strongest of its function
+and left it. In all, 14 cells were added (five copies, nine delay cells),
+eight cells took another master and 24 decap cells were taken out; every
+driver's mean arrival stayed within 0.052 ns of its value before (run 025).
+Splitting came in after a layout sized alone: there tap 0's first-level
+inverter behind the 827 um copy took a clkinv_16, whose falling edge is
+slower than the inv_16's, its 116 flops came 0.19 ns later, and the input
+hold slack at ``syn_data[63]`` fell from +0.100 to +0.048 ns.
+
+18.3 Check
+----------
+
+``make clock-slew`` reads a routed DEF in one open-tool session per mode,
+grade and corner: func at 75 and 83 MHz and shift, each at the slow,
+typical and fast corners with the kit's max, nominal and min rules. Every
+pin that the timer counts in the clock network, and the clock ports, is
+held to the limit of the line ``set_max_transition -clock_path LIMIT
+[all_clocks]``, which the mode's SDC or a file that it sources must set
+once; a missing or unreadable limit, a pin without a slew or no clock pin
+at all fails the check. ``make signoff`` runs it on all four layouts.
+``make clock-slew-negative`` requires it to fail on the routed base with a
+copy of the 83 MHz SDC whose clock limit is 0.45 ns and with one that lacks
+the line; both failed as required in run 025. On the release 1.5 base it
+failed with the 15 pins of section 18.1.
+
+18.4 Levels
+-----------
+
+The base is rebuilt by ``make`` with the repair in its routing stage; up to
+detailed routing it is the release 1.2 base. The flag ECO of section 15 and
+the UHD ECO of section 17 are the same scripts on the new base and on the
+new flag ECO: the flag ECO is a metal-only change of release 1.6's base
+layers, with the same seven spare cells and 16 nets, and its ``[frozen]``
+table compares it with that base. ``make signoff`` compares the base's
+routed DEF and database and the UHD ECO's start with the MD5 sums of run
+025. The derivative keeps the trunk repair alone after routing and is
+built bit for bit as in run 020; its worst clock pin is 0.478 ns at the
+slow corner. A chip that keeps release 1.2's base layers keeps the 15
+misses: the end buffers' wires already run about their Manhattan length
+on the trunk's rule, and no metal-only change was tried.
+
+18.5 Results
+------------
+
+The results of release 1.6 are set against those of release 1.5 in the
+following table. Release 1.6's figures come from run 026, a clean clone of
+the build files of commit 00868ff; release 1.5's clock pin figures come
+from ``make clock-slew`` on its rebuilt base (run 025) and its other
+figures from run 024.
+
+=============================== ======================== ========================
+Figure                          Release 1.5              Release 1.6
+=============================== ======================== ========================
+worst clock pin, ss, own check  0.568 ns, 15 pins over   0.472 ns, none over
+worst clock pin, tt / ff        not read                 0.292 / 0.220 ns
+worst clock pin, UHD ECO, ss    0.568 ns, 15 pins over   0.472 ns, none over
+insertion, skew, own report     3.443, 0.634 ns          3.453, 0.645 ns
+UHD insertion, skew             3.458, 0.650 ns          3.469, 0.660 ns, open
+base setup 75 / 83 MHz          +0.744 / +0.231 ns       +0.734 / +0.221 ns
+base hold, ff                   +0.100 ns                +0.094 ns
+flag ECO setup 75 / 83 MHz      +0.741 / +0.229 ns       +0.733 / +0.221 ns
+UHD setup 75 / 83 MHz           +0.739 / +0.227 ns       +0.733 / +0.221 ns
+UHD hold, ff                    +0.049 ns                +0.056 ns
+derated setup 75 / 83, hold     +0.753 / +0.225, +0.128  +0.747 / +0.219, +0.121
+power, base, 75 / 83 MHz        95.21 / 106.22 mW        95.34 / 106.37 mW
+placed cells, base              51,657                   51,678
+sign-off verdict, seven levels  SIGNOFF PASS             SIGNOFF PASS
+=============================== ======================== ========================
+
+The derated figures are the base's own check. The worst clock pin of the
+compact derivative, which is not rebuilt, is ``clk_trunk_2/A`` at 0.478 ns.
+Power rose by 0.13 mW at 75 MHz and 0.14 mW at 83 MHz. Setup slack fell
+by 10 ps and hold slack by 6 ps at the base; the repair kept each
+driver's mean flop arrival within 0.052 ns of its value before (section
+18.2), and every limit still holds.

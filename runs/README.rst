@@ -37,6 +37,8 @@ Run   Stage reached   WNS     TNS    Hold   Overflow   DRC       Area (um2)
 022   stopped, disk   n/a     n/a    n/a    n/a        n/a       n/a
 023   sign-off, UHD   +0.227  0      +0.049 n/a        0         2,546,899
 024   sign-off        +0.227  0      +0.049 n/a        0         2,546,899
+025   clock repair    +0.221  0      +0.094 0          0         2,545,626
+026   sign-off        +0.221  0      +0.094 0          0         2,545,626
 ===== =============== ======= ====== ====== ========== ========= ============
 
 Area is the instances' area (cells and macros) in run 001, and cell area after
@@ -99,3 +101,12 @@ Run 024 is the release run of release 1.5: ``make signoff`` of all seven
 levels from a clean clone of commit 3e2d351. Its row is the UHD ECO's at
 83 MHz, equal to run 023's; the other levels' figures equal those of
 runs 016, 017 and 020.
+Run 025 adds the clock repair after detailed routing and the check of every
+clock pin against the SDC's clock limit, and rebuilds the base, the flag
+ECO and the UHD ECO in the working tree; its row is the base at 83 MHz
+from the sign-off command's slack and electrical checks, and its area is the
+sign-off command's cell area plus macro area of the same layout in run 026.
+Run 026 is the release run of release 1.6: ``make signoff`` of all seven
+levels from a clean clone of commit 00868ff, and ``.ci/run`` on a clean
+clone of the commit that records it. Its row is the base's at 83 MHz, equal
+to run 025's.
